@@ -1,0 +1,389 @@
+// Core read side of the four lane buffers. While any lane is down we read and drop every
+// word. Once all four are locked, each lane reads ahead on its own, commits the words it
+// passes and rewinds to a marker of the target multiframe, and when all four hold one we
+// read them in lockstep from there. Lockstep reads wait for a word on every lane and for
+// the distributor's credit, and the markers are checked again at every frame start.
+
+module frm_deskew (
+  input  logic              clk,
+  input  logic              rst,
+
+  input  logic [3:0]        lane_locked,
+
+  // Lane buffer read sides
+  input  logic [3:0]        rd_hold,
+  input  logic [3:0]        rd_nonempty,
+  output logic [3:0]        rd_issue,
+  output logic [3:0]        rd_rewind,
+  output logic [3:0]        rd_commit,
+  input  logic [3:0][127:0] rd_data,
+  input  logic [3:0]        rd_data_valid,
+
+  // Aligned words in physical lane order
+  output logic              out_valid,
+  output logic [3:0][127:0] out_words,
+  output logic [9:0]        out_position,
+  output logic [4:0]        out_phase,
+
+  // Read planning with the distributor
+  output logic              lockstep_issue,
+  output logic              plan_load,
+  output logic              plan_advance,
+  output logic [7:0]        plan_mfas,
+  output logic [4:0]        plan_phase,
+  input  logic              credit_ok,
+  input  logic              plan_idle,
+
+  output logic              aligned,
+  output logic              deskew_error_event
+);
+
+  localparam int          READ_LATENCY  = 3;
+  localparam logic [47:0] FAS           = 48'h28_28_28_F6_F6_F6;
+  localparam logic [9:0]  LAST_POSITION = 10'd955;
+  localparam logic [2:0]  PRIMED        = 3'd5;
+
+  // A marker seen within this many lane 0 words of the hunt start may belong to a frame
+  // whose markers on other lanes went by before the hunt (skew up to 48 words, plus the
+  // read latency). We then target the next multiframe instead.
+  localparam logic [6:0]  SETTLE_WORDS  = 7'd64;
+
+  // Held lanes never wait longer than the skew for the others. If they do, the target is
+  // wrong (a corrupt marker or multiframe number), and we start over before they slip.
+  localparam logic [5:0]  HOLD_LIMIT    = 6'd54;
+
+  typedef enum logic [1:0] {
+    DISCARD,
+    HUNT,
+    ALIGNED
+  } mode_t;
+
+  function automatic logic [4:0] phase_of(input logic [7:0] mfas);
+    logic [4:0] digit_sum;
+    digit_sum = {1'b0, mfas[7:4]} + {1'b0, mfas[3:0]};
+    case (digit_sum)
+      5'd0, 5'd5, 5'd10, 5'd15, 5'd20, 5'd25, 5'd30: phase_of = 5'd0;
+      5'd1, 5'd6, 5'd11, 5'd16, 5'd21, 5'd26:        phase_of = 5'd12;
+      5'd2, 5'd7, 5'd12, 5'd17, 5'd22, 5'd27:        phase_of = 5'd4;
+      5'd3, 5'd8, 5'd13, 5'd18, 5'd23, 5'd28:        phase_of = 5'd16;
+      default:                                       phase_of = 5'd8;
+    endcase
+  endfunction
+
+  mode_t       mode;
+  logic        lanes_ready;
+  logic        marker_error;
+  logic        error_seen;
+  logic        squash;
+
+  logic [3:0]  marker;
+  logic [3:0]  arriving;
+  logic [3:0]  arriving_marker;
+  logic [7:0]  first_mfas;
+  logic [3:0]  back;
+  logic [3:0]  back_marker;
+  logic [3:0][7:0] back_mfas;
+  logic [3:0]  back_target;
+  logic [3:0]  back_newer;
+  logic        back_first;
+  logic [3:0]  seeking;
+  logic [3:0]  marker_back;
+  logic [3:0]  found;
+  logic [3:0]  hunt_issue;
+  logic [3:0]  discard_issue;
+
+  logic [3:0]  held;
+  logic        target_valid;
+  logic        target_bump;
+  logic [7:0]  target_mfas;
+  logic [4:0]  target_phase;
+  logic        target_ready;
+  logic        first_mismatch;
+  logic        newer_marker;
+  logic [6:0]  hunt_words;
+  logic        hunt_settled;
+  logic [5:0]  hold_age;
+  logic        reference_commit;
+  logic        hunt_fault;
+  logic        hunt_fault_seen;
+  logic [2:0]  prime_step;
+  logic        start_align;
+
+  logic [9:0]  position;
+  logic [7:0]  frame_mfas;
+  logic [4:0]  frame_phase;
+
+  logic [READ_LATENCY-1:0]       lock_valid;
+  logic [READ_LATENCY-1:0][9:0]  lock_position;
+  logic [READ_LATENCY-1:0][4:0]  lock_phase;
+  logic        lock_back;
+  logic        frame_start_back;
+  logic        markers_good;
+
+  assign lanes_ready = (&lane_locked) && !(|rd_hold);
+
+  // Returned words. Lockstep reads free their word at issue and are not looked at here,
+  // and a rewind drops the word that arrives with it, which was read past the marker.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      marker[k] = rd_data[k][47:0] == FAS;
+    end
+  end
+
+  assign seeking = (mode == HUNT) ? ~held : 4'd0;
+  assign arriving = (lock_valid[READ_LATENCY-1] ? 4'd0 : rd_data_valid) & ~found;
+  assign arriving_marker = arriving & marker & seeking;
+
+  always_comb begin
+    first_mfas = rd_data[3][55:48];
+    for (int k = 2; k >= 0; k--) begin
+      if (arriving_marker[k]) begin
+        first_mfas = rd_data[k][55:48];
+      end
+    end
+  end
+
+  // We compare a word with the target as it arrives and decide on it in the next cycle,
+  // so that rewind and commit leave registers. The first marker of a hunt sets the target
+  // and is held only if the hunt has settled. Otherwise the target moves one multiframe
+  // on in the next cycle, and markers that arrive meanwhile are of the old frame.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      back <= 4'd0;
+      back_target <= 4'd0;
+    end else begin
+      back <= arriving;
+      for (int k = 0; k < 4; k++) begin
+        if (target_valid) begin
+          back_target[k] <= arriving_marker[k] && !target_bump && (rd_data[k][55:48] == target_mfas);
+        end else begin
+          back_target[k] <= arriving_marker[k] && hunt_settled;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      logic [7:0] distance;
+      distance = rd_data[k][55:48] - target_mfas;
+      back_marker[k] <= marker[k];
+      back_mfas[k] <= rd_data[k][55:48];
+      back_newer[k] <= target_valid && !target_bump && distance != 8'd0 && !distance[7];
+    end
+    back_first <= !target_valid;
+  end
+
+  assign marker_back = back & back_marker & seeking;
+  assign found = back_target & seeking;
+
+  // A lockstep read frees its word as it issues. The writer sees the freed word only
+  // through the Gray crossing, several cycles after the macro read, and the earlier
+  // commit keeps a lane with 48 words of skew clear of a full buffer.
+  assign rd_rewind = found;
+  assign rd_commit = {4{lockstep_issue}} | (back & ~found);
+
+  // Read issue
+  assign lockstep_issue = (mode == ALIGNED) && credit_ok && (&rd_nonempty);
+  assign discard_issue = (mode == DISCARD) ? rd_nonempty : 4'd0;
+  assign hunt_issue = seeking & rd_nonempty & ~found;
+  assign rd_issue = {4{lockstep_issue}} | discard_issue | hunt_issue;
+
+  // Hunt target
+  always_ff @(posedge clk) begin
+    if (rst || mode != HUNT) begin
+      target_valid <= 1'b0;
+      target_bump <= 1'b0;
+      target_ready <= 1'b0;
+      target_mfas <= 8'd0;
+      target_phase <= 5'd0;
+      hunt_words <= 7'd0;
+      hunt_settled <= 1'b0;
+    end else begin
+      target_ready <= target_valid && !target_bump;
+      target_phase <= phase_of(target_mfas);
+      if (!target_valid && (|arriving_marker)) begin
+        target_valid <= 1'b1;
+        target_bump <= !hunt_settled;
+        target_mfas <= first_mfas;
+      end
+      if (target_bump) begin
+        target_bump <= 1'b0;
+        target_mfas <= target_mfas + 8'd1;
+      end
+      if (!target_valid && rd_commit[0] && hunt_words != SETTLE_WORDS) begin
+        hunt_words <= hunt_words + 7'd1;
+      end
+      hunt_settled <= hunt_words == SETTLE_WORDS;
+    end
+  end
+
+  // Markers of the first cycle must agree, and no later marker may be newer than the target
+  always_comb begin
+    first_mismatch = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (marker_back[k] && back_first && back_mfas[k] != target_mfas) begin
+        first_mismatch = 1'b1;
+      end
+    end
+  end
+
+  assign newer_marker = |(marker_back & back_newer);
+
+  // Hold age counts the words committed by the lowest lane still hunting
+  always_comb begin
+    logic [3:0] seek_commit;
+    seek_commit = rd_commit & seeking;
+    reference_commit = seek_commit[0]
+                    || (held[0] && seek_commit[1])
+                    || (held[0] && held[1] && seek_commit[2])
+                    || (held[0] && held[1] && held[2] && seek_commit[3]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || mode != HUNT) begin
+      held <= 4'd0;
+      hold_age <= 6'd0;
+    end else begin
+      held <= held | found;
+      if ((|held) && reference_commit) begin
+        hold_age <= hold_age + 6'd1;
+      end
+    end
+  end
+
+  // Lanes that disagree on the multiframe, or a hold past the skew, restart the hunt
+  assign hunt_fault = (mode == HUNT)
+                   && (first_mismatch || newer_marker || (!(&held) && hold_age == HOLD_LIMIT));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hunt_fault_seen <= 1'b0;
+    end else begin
+      hunt_fault_seen <= hunt_fault;
+    end
+  end
+
+  // The distributor loads its slot walker once the target is known and steps it three
+  // times, so its window holds the first three reads of the frame before the lanes settle.
+  always_ff @(posedge clk) begin
+    if (rst || mode != HUNT) begin
+      prime_step <= 3'd0;
+    end else if (prime_step != 3'd0 || (target_ready && plan_idle)) begin
+      if (prime_step != PRIMED) begin
+        prime_step <= prime_step + 3'd1;
+      end
+    end
+  end
+
+  assign plan_load = prime_step == 3'd1;
+  assign plan_advance = (prime_step >= 3'd2) && (prime_step <= 3'd4);
+  assign plan_mfas = target_mfas;
+  assign plan_phase = target_phase;
+
+  assign start_align = (mode == HUNT) && (&held) && (prime_step == PRIMED) && !hunt_fault_seen;
+
+  // Mode
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mode <= DISCARD;
+    end else if (!lanes_ready || error_seen || hunt_fault_seen) begin
+      mode <= DISCARD;
+    end else if (mode == DISCARD) begin
+      mode <= HUNT;
+    end else if (start_align) begin
+      mode <= ALIGNED;
+    end
+  end
+
+  assign aligned = mode == ALIGNED;
+
+  // Frame position of the next lockstep read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      position <= 10'd0;
+      frame_mfas <= 8'd0;
+      frame_phase <= 5'd0;
+    end else if (start_align) begin
+      position <= 10'd0;
+      frame_mfas <= target_mfas;
+      frame_phase <= target_phase;
+    end else if (lockstep_issue) begin
+      if (position == LAST_POSITION) begin
+        position <= 10'd0;
+        frame_mfas <= frame_mfas + 8'd1;
+        if (frame_mfas == 8'hFF) begin
+          frame_phase <= 5'd0;
+        end else if (frame_phase >= 5'd8) begin
+          frame_phase <= frame_phase - 5'd8;
+        end else begin
+          frame_phase <= frame_phase + 5'd12;
+        end
+      end else begin
+        position <= position + 10'd1;
+      end
+    end
+  end
+
+  // Lockstep reads in flight
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lock_valid <= '0;
+      lock_position <= '0;
+      lock_phase <= '0;
+    end else begin
+      lock_valid <= {lock_valid[READ_LATENCY-2:0], lockstep_issue};
+      lock_position <= {lock_position[READ_LATENCY-2:0], position};
+      lock_phase <= {lock_phase[READ_LATENCY-2:0], frame_phase};
+    end
+  end
+
+  // A read that lost a lane to a buffer reset is cancelled like a squashed one.
+  assign lock_back = lock_valid[READ_LATENCY-1] && (&rd_data_valid);
+
+  // Frame start check
+  always_comb begin
+    markers_good = &marker;
+    for (int k = 0; k < 4; k++) begin
+      if (rd_data[k][55:48] != frame_mfas) begin
+        markers_good = 1'b0;
+      end
+    end
+  end
+
+  assign frame_start_back = lock_valid[READ_LATENCY-1] && (lock_position[READ_LATENCY-1] == 10'd0);
+  assign marker_error = frame_start_back && lock_back && !markers_good && !squash && !error_seen;
+
+  // Reads issued behind a failed frame start are already on their way. We drop them at
+  // the output, so the failed frame delivers nothing and the distributor refunds them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error_seen <= 1'b0;
+      squash <= 1'b0;
+    end else begin
+      error_seen <= marker_error;
+      if (error_seen) begin
+        squash <= 1'b1;
+      end else if (start_align) begin
+        squash <= 1'b0;
+      end
+    end
+  end
+
+  assign deskew_error_event = error_seen;
+
+  // Output
+  assign out_valid = lock_back && !squash && !error_seen;
+  assign out_words = rd_data;
+  assign out_position = lock_position[READ_LATENCY-1];
+  assign out_phase = lock_phase[READ_LATENCY-1];
+
+  // A rewind never frees a word in the same cycle, so the buffer may load its issue
+  // pointer straight from the commit pointer.
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert ((rd_rewind & rd_commit) == 4'd0);
+    end
+  end
+
+endmodule
