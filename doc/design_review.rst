@@ -1,0 +1,186 @@
+==========================
+Fuling-FRM design review
+==========================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults they could show. Findings R1 to R14 come from that review, and S1 to
+S5 from a second review of the corrected plan. C1 is a change made after the
+first synthesis, reviewed in the same way. The plan and the interface
+specification carry every fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The lane channel of 18 x 28 um (504 um2) had to hold the receiver
+       (about 500 um2), about 780 hold buffers on the macro inputs and 128
+       read-data registers, 117% full before routing.
+     - serious
+     - The two macros of each lane buffer moved to the outer ends of the
+       lane's quarter, which leaves a channel of about 45 um.
+     - first placement's density map, floorplan check
+   * - R2
+     - Two frame-buffer pairs with room for two assemblers and two gearboxes
+       in each channel needed about 297 um of a 263 um core.
+     - moderate
+     - The pair channels hold only the frame buffers' registers. Gearboxes
+       and assemblers moved to a band south of the frame-buffer row.
+     - first placement's density and congestion maps
+   * - R3
+     - With 90 ps clock to QN, 38 ps setup and 5% OCV a register path has
+       about 700 ps of logic, not 760, and a path into a macro input about
+       530. A 20-gate lockstep read enable gathered from four lanes missed by
+       about 200 ps.
+     - moderate
+     - Budgets of 700 and 530 ps. The lockstep enable and the frame-buffer
+       address are registered before the macro.
+     - placed timing at SS with scan flops, clock gates, OCV and uncertainty
+   * - R4
+     - A gearbox needs about 5,000 cells, not 3,500. At that size the rule
+       "nearer 50,000" picks 3 instances, and a 3-instance build has no 400G.
+     - serious
+     - Partly adopted. The estimates are corrected (65,000 cells at 4,
+       55,500 at 3). The requirements accept 3 or 4, so the first synthesis
+       still sets the parameter. The specification and bench cover both
+       values and state that 400G needs 4.
+     - first synthesis at both values (79,357 and 65,798 logic cells), which
+       set the default to 3
+   * - R5
+     - About 11,200 core flops in 8 chains give 1,400 a chain, not the 1,200
+       stated.
+     - moderate
+     - At most about 1,500 flops a chain, and the chain count follows the
+       flop count.
+     - shift simulation through every chain
+   * - R6
+     - At 400G with every slot equipped an instance receives 95.8 payload
+       bits a cycle. An encoder requesting 3 in 4 cycles stays under the
+       ceiling but takes only 90, and the lane buffers slip after about 1,300
+       cycles.
+     - serious
+     - The request contract has a floor for each modulation (830, 620 and
+       420 in 1,000 cycles), derived in the specification. A full lane
+       buffer drops the word, counts a slip and realigns.
+     - floor run, rxclk + 100 ppm, every slot equipped
+   * - R7
+     - The read decision checked room about 7 cycles before the units
+       arrived. A legal 200G map keeping slots 0 to 9 of each lane gave
+       365.7 lane bits a cycle against 384.9 supplied, and the line-rate
+       figure was 445 of 512.
+     - serious
+     - Exact credits from the slot map and frame position, and a payload
+       queue per assembler (12 units, 14 after C1).
+     - line-rate run, 200G and 300G runs with the burstiest legal maps
+   * - R8
+     - Each rxclk arrives with its bits, so a word can change at the pin at
+       the next edge while the input register sees that edge only after the
+       rx tree. Budgets against the mean clock arrival hid this hold race.
+     - serious
+     - Lane budgets count from the rxclk pin. The rx trees are kept near
+       100 ps and each lane input bit gets the hold delay it needs.
+     - sign-off hold at FF on the lane inputs
+   * - R9
+     - Going from 400G to 200G while the encoder requests every cycle empties
+       the windows within 6 requests. Going up starts gated instances from
+       stale frames, and a core reset does not reach a gated instance.
+     - serious
+     - Modulation, slot-map and lane-map changes take effect through a
+       datapath restart. Every clock gate is open during any reset, and a new
+       instance primes its frame buffer and window first.
+     - changes run
+   * - R10
+     - A take in the first cycle after reset finds empty windows, because the
+       first frame word reaches a window in cycle 3 or 4 at the earliest.
+     - serious
+     - The take comes late in an exactly 7-cycle pipeline, and the
+       specification states the first answered request (edge 3) and the first
+       data (edge 23).
+     - core reset run, with a request at exactly edge 3
+   * - R11
+     - While lane 2 is in reset or unaligned, lockstep reads stop and lanes 0,
+       1 and 3 fill in about 78 ns, after which deskew starts from stale words.
+       A stopped rxclk also leaves a stale write pointer.
+     - moderate
+     - While any lane is unaligned the core drops words from all four
+       buffers. Deskew starts from markers written after all four lanes lock,
+       and the core ignores a lane's write pointer until the reset handshake
+       ends.
+     - each lane reset alone in mid-traffic, marker-loss run
+   * - R12
+     - With synchronous-reset port registers, ``cfg_req_ready`` stays 1 up to
+       the next edge after ``core_rst_n`` falls, so a word counts as sent and
+       is then dropped.
+     - moderate
+     - ``cfg_req_ready``, ``cfg_rsp_valid`` and ``fec_valid`` are gated by
+       the reset after their port registers. (S5 changes the gate's source.)
+     - core reset asserted while ``cfg_req_valid`` is 1
+   * - R13
+     - The plan gave 27.4 ps of setup uncertainty on ``core_clk`` against the
+       specification's 27.5 ps.
+     - moderate
+     - 27.5 ps.
+     - sign-off's constraint check
+   * - R14
+     - The latency was called fixed but given as "3 or 4", so the bench could
+       only check "at most 7".
+     - moderate
+     - Exactly 7 cycles from the edge that samples ``fec_req`` to the edge
+       that launches the symbols.
+     - every bench run, on every request
+   * - S1
+     - A pad count per frame does not tell the receiver which units are pad,
+       because pad is inserted wherever the queue runs short.
+     - serious
+     - The trailer carries one pad flag per unit as well as the count. The
+       bench removes pad by the flags alone.
+     - 200G and 300G runs
+   * - S2
+     - The slot counters had no source for the slot phase at a frame start.
+       952 payload blocks are not a multiple of 20, so the phase changes from
+       frame to frame.
+     - serious
+     - The 20-slot cycle runs on across rows and frames, and the phase at a
+       frame start is (12 x (MFAS mod 5)) mod 20.
+     - slot-counter unit test at all five phases, runs across several MFAS
+       wraps
+   * - S3
+     - A configuration change reset the request pipeline with the rest of
+       the datapath, so the requests in flight got no answer.
+     - serious
+     - The request pipeline and ``fec_valid`` stay out of the datapath
+       restart. Answers carry filler until the datapath is primed, and the
+       encoder keeps to the stricter of the two ceilings around a change.
+     - changes run, requests across every restart
+   * - S4
+     - A lane whose word boundary is not on a byte boundary never locks,
+       because the marker search looked only at the 16 byte offsets.
+     - serious
+     - A bit shift of 0 to 7 ahead of the byte search, stepped after 1,024
+       words without a marker.
+     - receiver unit test at all 128 offsets
+   * - S5
+     - Gating the handshake outputs with an asynchronously asserted reset
+       could change them in mid-cycle and make the neighbours' registers
+       metastable.
+     - serious
+     - The core reset synchronizer synchronizes both assertion and release,
+       and the port gating uses its registered output.
+     - core reset run with ``core_rst_n`` falling between edges, crossing
+       check
+   * - C1
+     - At line rate with a legal 300G map that keeps slots 0 to 9 of every
+       lane, a run of 10 reads gives each instance 13.3 units while the header
+       and trailer words take write slots without payload. A 12-unit queue
+       ran out of credit about once in 250 aligned cycles, and every wait left
+       the lane buffers a word fuller until they slipped after about 11,000
+       cycles.
+     - serious
+     - Payload queue and credits of 14 units per instance.
+     - front-end unit bench at line rate over 30,000 cycles, line-rate run

@@ -1,0 +1,538 @@
+=================
+Fuling-FRM plan
+=================
+
+Fuling-FRM is one 400G slice of the DSP's FlexO-x-DSH frame builder. Four OTUC
+slices arrive from the host SerDes, one per lane and each on its own recovered
+clock. We lock every lane to its alignment marker, write it into an elastic
+buffer, read the four buffers in lockstep at a common marker, reorder the lanes
+into one 512-bit word and drop the unequipped 5G tributary slots. The payload
+is dealt to two or three FlexO instance assemblers (four in a 400G build),
+which build frames in their own frame buffers, and an interleaver hands 48
+ten-bit symbols per request to the FEC encoder. The block is built in ASAP7 at
+a 1.094 GHz core clock and signed off as one flat level, ``fuling_frm``. The
+ports, formats and registers are given in the Fuling-FRM interface
+specification.
+
+We keep the block flat because every target that matters (the clock-tree
+windows, the Gray bus skew and the port budgets) is a property of the whole
+level, and about 66,000 cells and 11 macros fit one run.
+
+Block diagram
+=============
+
+::
+
+   lane0..3 (rxclk0..3, south)
+      |        |        |        |
+   [receiver][receiver][receiver][receiver]   lock, bit shift, byte align
+      |        |        |        |
+   [buffer 0][buffer 1][buffer 2][buffer 3]   64 x 128, two clocks, Gray pointers
+      \________|________|________/
+                   |                           core_clk from here on
+               [deskew]  <---- credit_ok ----+
+                   |                         |
+               [reorder]  512 bits           |
+                   |                         |
+            [slot remover]  units            |
+                   |                         |
+             [distributor] --- credits ------+
+          /      |      |      \
+     [asm 0] [asm 1] [asm 2] [asm 3]           payload queue, frame words
+        |       |       |       |
+     [FB 0]  [FB 1]  [FB 2]  [FB 3]            64 x 256, single port
+        |       |       |       |
+     [gbx 0] [gbx 1] [gbx 2] [gbx 3]           4 x 256 window, symbol take
+                                  (instance 3 only in a 4-instance build)
+          \_____|_______|_____/
+                  |
+            [interleaver] <-- fec_req          7-cycle request pipeline
+                  |
+            fec_data, fec_valid (north)
+
+   [config] <-> cfg_req / cfg_rsp (west)       registers, counters, restart
+
+Units
+=====
+
+============================ ======== ======= ============ =========
+Unit                         Domain   Count   Cells (est)  Flops
+============================ ======== ======= ============ =========
+``frm_lane_receiver``        rxclkN   4       3,000        680
+``frm_lane_buffer``          both     4       (above)      240
+``frm_deskew``               core     1       2,500        110
+``frm_reorder``              core     1       2,000        512
+``frm_slot_remover``         core     1       5,000        526
+``frm_distributor``          core     1       1,000        123
+``frm_assembler``            core     INST.   4,500        2,080
+``frm_frame_buffer``         core     INST.   (above)      544
+``frm_gearbox``              core     INST.   5,000        1,780
+``frm_interleaver``          core     1       1,500        511
+``frm_config``               core     1       3,000        476
+============================ ======== ======= ============ =========
+
+Cells and flops are per copy. The flops are counted from the RTL as
+elaborated, with the lane buffer's synchronizers, the assembler's 14-unit
+payload queue (1,792 flops) and the gearbox's 1,024-bit window included. The
+cells are the estimates made before the RTL. With three instances they come to
+about 55,500 cells and 19,200 flops (16,400 of them on ``core_clk`` and about
+720 on each lane clock), and with four to about 65,000 cells and 23,600
+flops.
+
+The instance count is the top's parameter ``INSTANCES``, 3 or 4. The first
+synthesis counted the logic cells at both values, buffers, ties and macros
+aside, and the parameter is set to the one nearer the 50,000-cell estimate.
+
+============ =========== ======== ============== ==================
+INSTANCES    Logic cells Flops    Cell area um2  of which inverters
+============ =========== ======== ============== ==================
+3            65,798      18,263   10,186         15,182
+4            79,357      22,209   12,289         18,484
+============ =========== ======== ============== ==================
+
+The counts are well above the estimates, while the area matches them. Most of
+the difference is about 18,400 AO32 cells that hold the value of flops with an
+enable, because ASAP7 has no enable flop, and the inverters behind the QN-only
+flops. By the rule the parameter is 3, which is the default of the top, and the
+layout, the sign-off bench and every figure use it. A 3-instance build has no
+400G mode, because 400G needs four instances, so the largest modulation is
+300G. A 4-instance build stays supported, and the project's own bench target
+runs it.
+
+Clocks and resets
+=================
+
+There are five functional clocks and one shift clock:
+
+================ ========== ================= =================================
+Clock            Period     Setup uncertainty Registers
+================ ========== ================= =================================
+``core_clk``     914 ps     27.5 ps           deskew read side and all after it
+``rxclk0..3``    1215.9 ps  36.5 ps           one lane receiver and buffer
+                                              write side each
+``scan_clk``     10 ns      300 ps            every register, in shift mode
+================ ========== ================= =================================
+
+Each functional clock passes a clock mux (``frm_clock_mux``) at its pin, and
+``scan_mode`` selects ``scan_clk`` on all five. Hold uncertainty is 8 ps on all
+of them. The five functional clocks are asynchronous to each other.
+
+Each domain has its own active-low reset pin on the west edge. ASAP7 has no
+scan flop with an asynchronous reset, so every register other than the reset
+synchronizers uses a synchronous reset. The core reset synchronizer has two
+stages and synchronizes both assertion and release, because its output also
+gates the handshake outputs (``cfg_req_ready``, ``cfg_rsp_valid`` and
+``fec_valid``) after their port registers. A gate driven by an asynchronously
+asserted reset could change those outputs in the middle of a cycle and make
+the neighbours' registers metastable, so the gating uses the registered
+output. The lane reset synchronizers assert asynchronously and release on the
+second edge, so a lane reset takes effect even when its ``rxclk`` has stopped.
+
+The core datapath reset is the core reset or a datapath restart. A restart
+lasts 4 cycles and leaves the configuration registers, the counters, the
+request pipeline and ``fec_valid`` alone. While either is active every clock
+gate is held open, so the gated instances are reset too.
+
+Lane buffer reset handshake
+---------------------------
+
+A lane buffer is written on one clock and read on the other, so a reset on
+either side must bring both pointers back to zero together. Each buffer runs a
+four-phase handshake in each direction:
+
+* Core to lane: ``core_req`` is set while the core datapath is in reset or
+  restart and held until the lane's acknowledgement comes back. The lane
+  acknowledges by synchronizing ``core_req``, and while its acknowledgement is
+  1 it holds the write pointer at 0 and writes nothing. The core holds the read
+  pointer at 0 while ``core_req`` or the synchronized acknowledgement is 1.
+* Lane to core: ``lane_req`` is set while the lane is in reset and held until
+  the core's acknowledgement returns. The core also synchronizes the output of
+  the lane's reset synchronizer directly, which is asserted asynchronously and
+  is therefore seen even when ``rxclk`` has stopped. While either is seen the
+  core holds its read pointer at 0 and ignores the lane's write pointer.
+* The lane side resumes only after its acknowledgement has fallen again, so
+  the core always sees a fresh write pointer, either 0 or later.
+
+The receiver treats a buffer in its handshake as closed. It does not write and
+it does not count a slip.
+
+Memories
+========
+
+=================== ============================ ===== ========================= ======================
+Memory              Macro                        Count Access                    Wrapper
+=================== ============================ ===== ========================= ======================
+lane buffer 64x128  2 x ``fakeregfile_64x64``    4     write on rxclkN, read on  ``frm_lane_buffer``
+                    (bits [63:0] and [127:64])         core_clk
+frame buffer 64x256 ``fakeram7_64x256``          INST. single port, write and    ``frm_frame_buffer``
+                                                       read in alternate cycles
+=================== ============================ ===== ========================= ======================
+
+The macro views are typical only (clock to output 218 ps, setup and hold
+50 ps), so every figure that rests on them is an estimate. The shipped
+behavioural models do not match the LEF pins, so the project keeps its own
+models outside synthesis, which sees the macros as black boxes. In both
+wrappers the read enable, address and control are registered one stage before
+the macro and the read data is registered before use.
+
+Each lane buffer is a FIFO with 7-bit pointers (6 address bits and a wrap bit).
+The Gray copies cross each way through two-flop synchronizers in
+``frm_gray_sync``, and the Gray source register drives the crossing directly
+with no logic between. The frame buffer is a 64-word ring. A core-wide phase
+bit gives each instance a write slot in one cycle and a read slot in the next,
+which is 128 bits a cycle each way.
+
+Pipeline and latency
+====================
+
+Front end and credit loop
+-------------------------
+
+The deskew issues a lockstep read when all four buffers hold a word and the
+distributor's ``credit_ok`` is 1. A slot walker runs three reads ahead of the
+deskew, so the distributor knows what the next two reads give each instance
+and registers the credit decision for the next read a cycle early. Each
+instance has 14 credits, one per unit of its payload queue. A read is debited
+at once by the units it will deliver, and an assembler returns credit as it
+takes units out of its queue. A read that the deskew cancels on the way is
+refunded when its slot in the distributor's ledger comes due.
+
+======== ==================================================================
+Edge     Stage
+======== ==================================================================
+t        read decision (``lockstep_issue``), credits debited
+t+1      read enable and address register at the macro
+t+2      macro read
+t+3      read data register. The deskew checks markers and tags the words
+         with their frame position and slot phase
+t+4      reorder register, and in parallel the slot lookup that marks the
+         kept lanes (first compaction stage)
+t+5      compaction register with the packed units and their count
+t+6      distributor deals the units, which the payload queues register
+======== ==================================================================
+
+A credit taken at edge t is back in the decision at the earliest 8 cycles
+later: 6 to the queue, one for the pop and its return register, and one for
+the registered decision. The hardest legal case at line rate is a 300G map that
+keeps slots 0 to 9 of every lane. It gives runs of 10 reads of 4 units, so
+each of the three instances receives 13.3 units in 10 cycles, while its
+assembler writes at most 2 units in every second cycle and none in the slots
+of the header and trailer words. Over the loop that is 8 x 1.33 = 10.7 units
+in flight, and the run's excess over the write rate adds about 1 more. A
+header or trailer write inside the run takes away two more units of drain,
+which brings the need to about 14. At line rate the lanes never pause, so
+every read that waits is a word of lane-buffer margin lost for good.
+
+The queue therefore holds 14 units. With 12 the front-end unit bench at line
+rate waited for credit about once in 250 aligned cycles and slipped after
+roughly 11,000 cycles, and a cycle model gave the same for any loop length from
+3 to 8 cycles. With 14 neither ever waited. The top-level line-rate run
+measures over 4,000 cycles, which is too short to show the slip, so it checks
+the figure rather than the margin.
+
+FEC request path
+----------------
+
+The latency from the edge that samples ``fec_req`` to the edge that launches
+``fec_data`` and ``fec_valid`` is exactly 7 cycles, because the encoder's skid
+buffer is sized for it. A request claims its bytes in every active gearbox at
+the first edge and extracts them four edges later. Each gearbox refills its
+4 x 256-bit window against the claim pointer, so the frame-buffer read for a
+freed word is already under way while older requests still drain the window.
+
+======== ==================================================================
+Edge     Stage
+======== ==================================================================
+E        request register samples ``fec_req``, and whether the datapath is
+         primed
+E+1      claim: the claim pointer advances by B/8 bytes, a one-cycle residue
+         loop, and a freed window word asks for a refill
+E+2      frame-buffer address register, in the next read slot (E+2 or E+3)
+E+3      macro read
+E+4      read data register
+E+5      window word written. Extraction selects the two window words that
+         hold the take and registers the byte offset, and the read pointer
+         advances (the second residue loop)
+E+6      byte shift into the take register
+E+7      symbol interleave into the output register, which launches
+         ``fec_data`` and ``fec_valid``
+======== ==================================================================
+
+A refill issued at E+2 lands at E+5, the edge that extracts the claim that
+freed the word, so the extraction still reads the old word. The request
+pipeline and ``fec_valid`` are reset only by the core reset. A datapath restart
+clears only the flags that say whether a request carries data, so every
+request in flight is still answered, with filler.
+
+After a reset or restart the assemblers write the header of frame 0 at once,
+since it needs no input, and the gearboxes fill their windows from it. A
+counter in the interleaver lets 20 normal edges pass after the datapath reset
+ends and then sets ``primed``. A request sampled while ``primed`` is 0 is
+answered with 480 zero bits. After a core reset the first normal edge is edge
+3, so the first request answered with data is the one sampled at edge 23.
+
+Timing budgets
+==============
+
+All figures are at SS (0.63 V, 100 C) with 5% OCV on cells and nets and 10% on
+the SRAM views. An ``SDFHx1`` has about 90 ps of clock to QN and 38 ps of
+setup.
+
+============================ =============================================== ===========
+Path                         Derivation                                      Budget
+============================ =============================================== ===========
+core register to register    914 - 27.5 - 90 - 38 = 758 ps, less about 40 ps about 700 ps
+                             of derate on the path and 18 ps on the
+                             unshared clock branches
+into a macro input           700 ps less 17 ps more setup (50 ps, derated    about 530 ps
+                             to 55) and about 150 ps of hold buffers
+SRAM read                    218 ps clock to output, derated 10%             240 ps
+FEC output                   914 - 460 - 27.5                                427 ps
+``fec_req`` input            914 - 365 - 27.5                                522 ps
+configuration, each way      914 - 500 - 27.5                                387 ps
+lane input                   1215.9 - 550 - 36.5 = 629 ps, about 600 ps      600 ps plus
+                             after the 5% derate of the path                 rx insertion
+============================ =============================================== ===========
+
+At about 39 ps a gate, 700 ps is about 18 gates. Logic depth is fixed in the
+RTL: the byte-offset compare is registered before the lock decision, the byte
+shift uses a registered offset, compaction takes two stages, the gearbox
+rotation takes two, and the lockstep read enable and frame-buffer address are
+registered before the macro. The port budgets leave no room for logic, so every
+port register sits at its pin.
+
+The core ports count from the mean clock arrival, because the encoder, host
+PCS and management logic are balanced to the same ``core_clk`` window. A lane
+bit counts from the edge at its ``rxclk`` pin, so the rx tree delay adds to the
+setup room but must also be matched for hold. The minimum input delay is 0,
+so each of the 516 lane input bits needs a delay about equal to the rx
+insertion at FF. We keep the rx trees shallow to keep that delay small.
+
+Floorplan
+=========
+
+Size
+----
+
+At four instances the cells come to about 12,000 um2. The macros add
+8 x 234.1 um2 (``fakeregfile_64x64``, 8.36 x 28.0 um) and 4 x 1556.1 um2
+(``fakeram7_64x256``, 33.25 x 46.8 um), 8,097 um2 in all. At 48% starting
+utilization the core is
+
+    (12,000 + 8,097) / 0.48 = 41,900 um2
+
+and with the outline twice as wide as tall that is about 290 x 145 um, in a die
+of about 294 x 147 um. At three instances the cells come to about 10,100 um2
+and the macros to 6,541 um2, giving 34,700 um2 and a core of 264 x 132 um.
+
+The outline script repeats this sum on the synthesized netlist and rounds the
+height to whole rows of 0.27 um. The die adds 4 rows above and below and 40
+sites left and right. With the first synthesis's 10,186 um2 of cells at three
+instances, the default, the core comes to 489 rows, 264.1 x 132.0 um, in a die
+of 268.4 x 134.2 um. At four instances, 12,289 um2 give 540 rows and a core of
+291.6 x 145.8 um. The outline is fixed from the first synthesis and frozen with
+the RTL.
+
+Placement
+---------
+
+::
+
+    north   fec_data, fec_valid, fec_req (centred)
+   +-------------------------------------------------------------------+
+   | [FB0 >] regs [< FB1]          output registers           [< FB2] |
+   |  gearbox 0, 1    assemblers, queues, interleaver     gearbox 2     |
+   |  distributor, slot remover, reorder (512 bits flowing north)        |
+   W  config    deskew read side and Gray logic, one group per lane      |
+   | [B0a>] rx0 [<B0b] [B1a>] rx1 [<B1b] [B2a>] rx2 [<B2b] [B3a>] rx3 [<B3b]
+   +-------------------------------------------------------------------+
+    south   lane 0 (rxclk0)  lane 1 (rxclk1)  lane 2 (rxclk2)  lane 3 (rxclk3)
+
+The lane buffers stand along the south edge. Each lane has a quarter of the
+width (66 um at three instances), and its two macros sit flush with the core
+edge at the outer ends of that quarter, facing each other (MY on the west, R0
+on the east) so that both pin edges point into the channel. The channel is
+about 66 - 2 x 8.36 = 49 um wide (56 um at four instances), under the lane's
+pins. It holds the input
+registers with their hold delay, the receiver, both pointer groups next to the
+address pins, and the core's read-data registers next to the read-data pins.
+
+The frame buffers stand along the north edge, FB0 and FB1 as a facing pair at
+the west end and FB2 at the east end with its pins facing west (a 4-instance
+build adds FB3 to make a second pair there). The channel of a pair is about
+25 um and holds only the write-data and read-data registers and the address
+logic. At three instances the pair and FB2 take 2 x 33.25 + 25 + 33.25 =
+125 um of the 264 um row, which leaves about 139 um in the middle for the
+output register bank under the FEC pins (107 um at four instances). The
+gearboxes and assemblers sit in a band just south of the frame-buffer row, and
+reorder and slot removal fill the middle band, so the 512-bit data moves north
+in one direction. Configuration sits on the west edge beside its pins.
+
+Every macro has its pins on the edge that faces its channel, so the hold
+buffers on its inputs (about five each, because the views want 50 ps of hold)
+are placed in the channel next to the pins, and the halo around the macros is
+only two rows (0.54 um). The macros block M1 to M4, and M5 to M7 pass over
+them. Signals use M1 to M7.
+
+Pins
+----
+
+============= ====================================================== =======
+Edge          Pins                                                   Count
+============= ====================================================== =======
+south         ``laneN_data``, ``laneN_valid`` and ``rxclkN`` beside    520
+              them, lane 0 westmost, each lane under its channel
+north         ``fec_data``, ``fec_valid``, ``fec_req``, centred        482
+west          configuration, ``core_clk``, ``scan_clk``, the five      109
+              resets, ``scan_en``, ``scan_mode``, ``scan_in``,
+              ``scan_out``
+east          none                                                   0
+============= ====================================================== =======
+
+Clock trees
+===========
+
+The ``core_clk`` tree starts at its west pin and mux, runs a trunk to the
+centre of the die and spans the whole core, including the read clocks of all
+eight lane-buffer macros and the frame buffers. Its insertion delay must lie
+between 300 and 350 ps at SS with at most 80 ps of skew, because the encoder
+and host PCS are balanced to the same window. A delay at the root may be added
+to reach the window.
+
+Each rx tree starts at its south pin and mux and covers only its lane's
+quarter. The limit is 350 ps of insertion and 80 ps of skew, and we aim at
+about 100 ps, which keeps the hold delay on the lane inputs small. Clock nets
+are routed on M5 and M6. ``scan_clk`` runs from the west edge to all five
+muxes.
+
+The macros' clock pins are taken off the nets before the tree is built and
+joined afterwards to the leaf whose registers lie nearest. Otherwise the tree
+builder gives the macros a tree of their own and clocks them well ahead of
+the registers that feed them.
+
+Gray pointer buses
+==================
+
+There are eight 7-bit Gray buses, a write pointer and a read pointer for each
+lane buffer. Each is held to 600 ps of path delay (``set_max_delay``, ignoring
+clock latency, with the hold check removed) and to 120 ps of bit-to-bit arrival
+skew. With the skew well under one core period, at most one bit of a pointer
+can be changing when a synchronizer samples it, so the Gray property holds.
+The 600 ps bound keeps the pointer's delay below one period of either clock.
+We meet both by placing the source registers and the first synchronizer stage
+next to the macro's address pins in the lane channel.
+
+Power grid
+==========
+
+The grid has M1 and M2 rails, M5 and M6 straps at a 10.8 um pitch, and M7
+straps at a 21.6 um pitch that carry the supply pins on which the DSP's grid
+lands. The macros have their supply pins on M4, and M5 straps of their own
+over each macro join them to the M6 straps. The static drop must stay within
+3% per rail, 21 mV at 0.7 V (TT). The macros count 3 mW per frame buffer and
+1.5 mW per lane-buffer macro, 21 mW in all at three instances (24 mW at four),
+which is about 4.3 mA into each frame buffer and 2.1 mA into each register
+file.
+
+Until the workload run gives activity we plan with 100 mW in all at four
+instances, 76 mW of it in the cells. Over the 34,000 um2 of the core outside
+the macros that is about 2.2 uW/um2, and we allow three times that in the gearbox band. The M1
+and M2 rails together have about 28 ohm/um, and a VDD rail serves 0.54 um of
+height, so it carries about 1.7 uA/um, or 5.1 uA/um in the gearbox band. A
+rail that is fed from both ends by straps L apart drops
+
+    dV = (I per um) x (R per um) x L^2 / 8
+
+which at L = 10.8 um is 2.1 mV in the gearbox band. The straps and vias take
+most of the remaining budget, and the grid is sized to stay near 10 mV at
+100 mW, half the budget. A 3-instance core has less power on a smaller area,
+so the same pitches hold there. The block is one flat level, so the 3% is not shared
+out further inside it.
+
+Scan
+====
+
+All flops except the reset synchronizers become scan flops after the
+floorplan. Chains never cross a clock domain, so they need no lockup latches.
+Each lane has its own chain (about 720 flops), and the core has the rest, at
+most about 1,500 flops a chain (15 us a load at 100 MHz). At three instances
+the default of 16 chains gives the core's 16,400 flops 12 chains of about
+1,370. The 20,800 core flops of a 4-instance build need 14 chains, so that
+build needs ``SCAN_CHAINS`` = 18. ASAP7's ``SDFHx1`` has only a QN output, so every stage
+inverts, and the shift simulation and pattern tools must follow the inversion
+parity of each chain.
+No chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on
+their test enable. The RTL ties ``scan_out`` to 0, and the chains are stitched
+by location after the first global placement.
+
+Verification
+============
+
+The interface specification and a SystemVerilog reference model come before
+the RTL, and the testbench is written from the specification. It drives the
+four lanes with slice frames built by the model, parses the FEC output into
+instance frames by their markers, removes pad by the trailer flags alone and
+compares the recovered payload with the model. It checks the latency of every
+request against exactly 7 cycles and the filler before the first data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 48 38
+
+   * - Run
+     - Clocks and traffic
+     - Checks
+   * - workload
+     - nominal clocks, the largest modulation of the build (300G at three instances), every slot equipped, lanes skewed, requests at the ceiling
+     - payload, activity for power, ``fec_latency_cycles``
+   * - line_rate
+     - rxclk at the ``core_clk`` period, 300G, slots 0 to 9 of every lane, requests at the ceiling
+     - ``accepted_bits_per_cycle``, every kept block recovered, a single alignment
+   * - floor
+     - rxclk + 100 ppm, every slot equipped, requests at the floor
+     - no slip, payload
+   * - 200g
+     - lanes permuted and skewed by up to 40 words, bit offsets off the byte boundary, slots 0 to 9 of every lane
+     - payload, pad flags and counts
+   * - 300g
+     - lanes permuted and skewed, idle lane words, response stalls on the configuration stream
+     - payload, pad flags and counts
+   * - core_reset
+     - core reset in mid-traffic during a configuration write
+     - no transfer after edge A + 1, request at edge 3, filler until edge 23, register reset values, realignment
+   * - lane_reset
+     - each lane reset alone in mid-traffic, lane 2 with its clock stopped, lane 0 released with a marker at its edge 3
+     - answers without a break, STATUS, lock one frame after release, realignment
+   * - changes
+     - modulation, slot-map and lane-map changes through restarts, one restart written twice, an MFAS wrap
+     - restart rule, stricter ceiling, the new streams
+   * - config
+     - register map, error statuses, one request at a time, response stalls, requests above the ceiling, a sticky bit set and cleared together
+     - register values, the concurrent-request rules, underrun
+   * - marker_loss
+     - the FAS of lane 2 corrupted in three frames
+     - LOSS_COUNT, DESKEW_ERRORS, STICKY, realignment, counter clear
+   * - slip
+     - lane 1 far faster than the core drains, requests at the floor
+     - SLIP_COUNT, STICKY, realignment
+
+``accepted_bits_per_cycle`` counts the lane bits of the trailing lane per core
+cycle while every kept block is recovered in order at the FEC output, so a lost
+read fails the run instead of lowering the figure. The sign-off bench runs the
+default 3-instance build, and the project's own bench target repeats every run
+on a build with ``INSTANCES = 4``. Unit tests cover the receiver at all 128 bit
+offsets and the slot counters at all five phases. Beyond the sign-off checks,
+our own scripts cover the tree insertion and skew table, the Gray bus table,
+the SLVT share of at most 32% of cells, the starting utilization, the shift
+simulation through every chain and a four-state simulation in which no control
+output is unknown after reset.
+
+RTL freeze
+==========
+
+The outline is fixed at the first synthesis and frozen with the RTL.
+
+Outline
+=======
+
+The outline is recorded here at RTL freeze.
