@@ -145,6 +145,7 @@ module fuling_frm #(
   logic [3:0][127:0]    read_data;
   logic [3:0]           read_data_valid;
   logic [3:0]           lane_locked;
+  logic [3:0]           status_locked;
   logic [3:0]           slip_event;
   logic [3:0]           marker_loss_event;
 
@@ -311,6 +312,9 @@ module fuling_frm #(
   logic        config_req_ready;
   logic        config_rsp_valid;
 
+  // A lane in reset reads as unlocked even when its stopped clock leaves the lock flag set
+  assign status_locked = lane_locked & ~read_hold;
+
   frm_config #(
     .INSTANCES   (INSTANCES),
     .SCAN_CHAINS (SCAN_CHAINS)
@@ -323,7 +327,7 @@ module fuling_frm #(
     .cfg_rsp_data       (cfg_rsp_data),
     .cfg_rsp_valid      (config_rsp_valid),
     .cfg_rsp_ready      (cfg_rsp_ready),
-    .lane_locked        (lane_locked),
+    .lane_locked        (status_locked),
     .aligned            (aligned),
     .primed             (primed),
     .slip_event         (slip_event),
