@@ -10,7 +10,6 @@ module frm_interleaver #(
 ) (
   input  logic                              clk,
   input  logic                              core_rst,
-  input  logic                              port_rst,
   input  logic                              rst,
   input  logic                              scan_en,
   input  logic [2:0]                        active_count,
@@ -197,6 +196,6 @@ module frm_interleaver #(
     fec_data <= (carries_data[DEPTH-1] && !rst) ? symbols : 480'd0;
   end
 
-  assign fec_valid = valid_out && !port_rst;
+  assign fec_valid = valid_out && !core_rst;
 
 endmodule

@@ -88,7 +88,6 @@ module fuling_frm #(
 
   // Resets
   logic       core_rst;
-  logic       port_rst;
   logic       restart;
   logic       datapath_rst;
   logic [3:0] lane_rst;
@@ -96,8 +95,7 @@ module fuling_frm #(
   frm_core_reset_sync u_core_reset_sync (
     .clk      (clk),
     .rst_n    (core_rst_n),
-    .rst      (core_rst),
-    .port_rst (port_rst)
+    .rst      (core_rst)
   );
 
   frm_lane_reset_sync u_lane_reset_sync0 (
@@ -342,8 +340,8 @@ module fuling_frm #(
 
   // The handshake outputs drop at the edge after which the synchronizer shows a reset,
   // one edge before the registers behind them reset, so no transfer completes in a reset.
-  assign cfg_req_ready = config_req_ready & ~port_rst;
-  assign cfg_rsp_valid = config_rsp_valid & ~port_rst;
+  assign cfg_req_ready = config_req_ready & ~core_rst;
+  assign cfg_rsp_valid = config_rsp_valid & ~core_rst;
 
   // Deskew, reorder and slot removal
   logic              deskew_valid;
@@ -446,7 +444,6 @@ module fuling_frm #(
   ) u_interleaver (
     .clk            (clk),
     .core_rst       (core_rst),
-    .port_rst       (port_rst),
     .rst            (datapath_rst),
     .scan_en        (scan_en),
     .active_count   (active_count),
