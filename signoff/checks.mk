@@ -6,7 +6,7 @@ CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
 # Netlists and layouts from synthesis and the flow
 CHECK_RESULTS ?= $(or $(RESULTS),build/flow/results/asap7/fuling_frm/base)
-SYNTH_NETLIST ?= $(or $(SYNTH_DIR),build/synth/instances-4)/fuling_frm.v
+SYNTH_NETLIST ?= $(or $(SYNTH_DIR),build/synth/instances-3)/fuling_frm.v
 PLACED_DEF ?= $(CHECK_RESULTS)/3_3_place_gp.def
 FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 FINAL_DEF ?= $(CHECK_RESULTS)/6_final.def

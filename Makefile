@@ -1,0 +1,140 @@
+# Fuling-FRM build
+
+INSTANCES ?= 3
+VARIANT ?=
+FLOW_SETTINGS ?=
+THREADS := 8
+
+SYNTH_DIR := build/synth/instances-$(INSTANCES)
+FLOW_DIR := build/flow$(if $(VARIANT),-$(VARIANT))
+RESULTS := $(FLOW_DIR)/results/asap7/fuling_frm/base
+REPORTS := $(FLOW_DIR)/reports/asap7/fuling_frm/base
+LOGS := $(FLOW_DIR)/logs/asap7/fuling_frm/base
+STAMPS := $(FLOW_DIR)/stamps
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place cts route final gds views ci-flow eco clean-flow FORCE
+all: gds views
+
+# Content stamps
+# A stamp holds the digest of a stage's inputs and settings, and its date moves
+# only when that digest changes. Stages depend on stamps, not on the dates of
+# their inputs.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+RTL_SOURCES = rtl/files.f $(shell sed -e 's:#.*::' -e 's://.*::' rtl/files.f 2>/dev/null)
+SDC_FILES := $(wildcard constraints/*.sdc)
+FLOORPLAN_SCRIPTS = flow/config.mk $(addprefix flow/,outline.tcl floorplan.tcl macros.tcl tapcell.tcl pdn.tcl layers.tcl parasitics.tcl) \
+	$(wildcard flow/scan_swap.tcl)
+PLACE_SCRIPTS = flow/config.mk $(addprefix flow/,pins.tcl placed.tcl place_report.tcl) $(wildcard flow/scan_stitch.tcl)
+CTS_SCRIPTS = flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl
+ROUTE_SCRIPTS = flow/config.mk flow/route_pre.tcl
+SETTINGS = $(FLOW_SETTINGS) THREADS=$(THREADS)
+
+# Synthesis
+synth: $(SYNTH_DIR)/fuling_frm.v
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call content_stamp,$(RTL_SOURCES) tools/synth.tcl $(SDC_FILES),INSTANCES=$(INSTANCES) $(shell $(TOOL_VERSIONS)))
+
+$(SYNTH_DIR)/fuling_frm.v: $(SYNTH_DIR)/inputs.sha
+	$(SYNTHESIZE)
+
+# Layout
+# The flow reads the synthesized netlist as it stands and never synthesizes.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+	NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) $(FLOW_SETTINGS) \
+	-o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(STAMPS)/floorplan.sha: $(SYNTH_DIR)/fuling_frm.v FORCE
+	$(call content_stamp,$< $(SDC_FILES) $(FLOORPLAN_SCRIPTS),$(SETTINGS))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/fuling_frm.v $(RESULTS)/1_2_yosys.v
+	echo "source $(CURDIR)/constraints/fuling_frm_func.sdc" > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	$(call check_constraints,$(LOGS)/1_synth.log)
+	$(ORFS) do-floorplan
+
+place: $(RESULTS)/3_place.odb
+
+$(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
+	$(call content_stamp,$< $(RESULTS)/2_floorplan.sdc $(PLACE_SCRIPTS),$(SETTINGS))
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha
+	$(ORFS) do-place
+
+cts: $(RESULTS)/4_cts.odb
+
+$(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
+	$(call content_stamp,$< $(RESULTS)/3_place.sdc $(SDC_FILES) $(CTS_SCRIPTS),$(SETTINGS))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+
+route: $(RESULTS)/5_route.odb
+
+$(STAMPS)/route.sha: $(RESULTS)/4_cts.odb FORCE
+	$(call content_stamp,$< $(RESULTS)/4_cts.sdc $(ROUTE_SCRIPTS),$(SETTINGS))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	$(ORFS) do-route
+
+final: $(RESULTS)/6_final.def
+
+$(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
+	$(call content_stamp,$< $(RESULTS)/5_route.sdc flow/config.mk,$(SETTINGS))
+
+$(RESULTS)/6_final.def: $(STAMPS)/final.sha
+	$(ORFS) do-finish
+
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(ORFS) do-gds
+
+# Timing views, one session a corner, since a session with several corners
+# mixes their clock-to-output times
+views: $(RESULTS)/fuling_frm.lef
+
+$(STAMPS)/views.sha: $(RESULTS)/6_final.def FORCE
+	$(call content_stamp,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef flow/config.mk flow/views.tcl,$(SETTINGS))
+
+$(RESULTS)/fuling_frm.lef: $(STAMPS)/views.sha
+	for corner in slow typical fast; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner || exit 1; \
+	done
+
+# Short flow for continuous integration, through global placement
+ci-flow: $(SYNTH_DIR)/fuling_frm.v
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/fuling_frm.v $(RESULTS)/1_2_yosys.v
+	echo "source $(CURDIR)/constraints/fuling_frm_func.sdc" > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	$(call check_constraints,$(LOGS)/1_synth.log)
+	$(ORFS) do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# ECO on the routed database
+eco: $(RESULTS)/7_eco.odb
+
+$(STAMPS)/eco.sha: $(RESULTS)/6_final.def FORCE
+	$(call content_stamp,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc flow/config.mk flow/eco.tcl,$(SETTINGS))
+
+$(RESULTS)/7_eco.odb: $(STAMPS)/eco.sha
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+FORCE:
+
+-include signoff/checks.mk

@@ -1,0 +1,75 @@
+# Layout settings of fuling_frm, by stage of the flow
+
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_SCRIPTS)/..)
+
+# Design and kit
+export DESIGN_NAME = fuling_frm
+export DESIGN_NICKNAME = fuling_frm
+export PLATFORM = asap7
+export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/fuling_frm_func.sdc
+export SDC_FILE = $(FLOW_SDC_FILE)
+
+# Libraries
+# LVT gives the flops and clock buffers, RVT the rest where timing allows.
+# The macros have one typical view, which serves both corners.
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# The platform would replace this list after us. It bars the small xp cells
+# to ease routing, and so does this list, except for the HB hold buffers,
+# which give twice the delay of a BUFx4 in the same area. DFFHQx4 has no scan
+# twin.
+XP_CELLS = A*xp* HAxp* INVxp* MAJIxp* NAND*xp* NOR*xp* O*xp* X*xp*
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(XP_CELLS)) \
+                                 ICG* DFFHQx4_ASAP7_75t_* DFFLQ* SDFL*
+
+# Clock wires at the values of M5, where the trees are routed
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
+
+# Floorplan
+export OUTLINE_UTILIZATION = 48
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO = 0.54 0.54
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/layers.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.58
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(wildcard $(FLOW_SCRIPTS)/scan_stitch.tcl)
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placed.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
+
+# Timing repair, at both corners
+# Hold is repaired 10 ps beyond the check, for what extraction adds to the
+# estimates of placement and global routing.
+export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+CLOCK_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_L \
+                  -sink_clustering_size 24 -sink_clustering_max_diameter 50 -max_skew 40 -apply_ndr none
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_pre.tcl

@@ -1,0 +1,174 @@
+# After the clock tree
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc is_tree_cell {master} {
+  regexp {^(BUF|HB|INV|CKINV)} [$master getName]
+}
+
+proc is_flop {master} {
+  regexp {^(DFF|SDF)} [$master getName]
+}
+
+# Leaf nets below a net, through the tree's buffers and upright inverter pairs,
+# each with the middle of its flops.
+proc leaves {root} {
+  set found {}
+  set nets [list [list $root 0]]
+  while {[llength $nets]} {
+    set next {}
+    foreach entry $nets {
+      lassign $entry net inverted
+      set flops {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[is_flop $master]} {
+          lappend flops $inst
+        } elseif {[is_tree_cell $master]} {
+          set flip [string match *INV* [$master getName]]
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [list [$output getNet] [expr {$inverted ^ $flip}]]
+            }
+          }
+        }
+      }
+      if {[llength $flops] && !$inverted} {
+        set xs [lmap inst $flops {lindex [$inst getLocation] 0}]
+        set ys [lmap inst $flops {lindex [$inst getLocation] 1}]
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        lappend found [list $net $x $y]
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# Clock ports
+# The tree builder puts a root buffer between each clock pin and its mux,
+# which stands a few microns away. The buffer only adds latency, so the mux
+# takes the pin again.
+foreach clock {core_clk rxclk0 rxclk1 rxclk2 rxclk3} {
+  set port_net [[$block findBTerm $clock] getNet]
+  set loads [lmap iterm [$port_net getITerms] {$iterm getInst}]
+  if {[llength $loads] != 1 || ![is_tree_cell [[lindex $loads 0] getMaster]]} continue
+  set buffer [lindex $loads 0]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer_net [$iterm getNet]
+    }
+  }
+  foreach iterm [$buffer_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+  }
+  puts "Removed [$buffer getName] between $clock and its mux"
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $buffer_net
+}
+
+# SRAM clock pins
+# Each pin gets a buffer of its own beside it, fed from the net above the leaf
+# whose flops lie nearest. The buffer stands in for that leaf, so the macro
+# is clocked with its registers and not one wire and a heavy load later.
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set count 0
+foreach entry $::sram_clock_pins {
+  lassign $entry iterm name
+  set root [$block findNet $name]
+  lassign [$iterm getAvgXY] ok pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf [leaves $root] {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf below $name for [[$iterm getInst] getName]"
+  }
+  set parent $best
+  foreach driver [$best getITerms] {
+    if {[$driver isOutputSignal] && [is_tree_cell [[$driver getInst] getMaster]]} {
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal]} {
+          set parent [$input getNet]
+        }
+      }
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$count]
+  set net [odb::dbNet_create $block sram_clock_$count]
+  $net setSigType CLOCK
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  incr count
+  puts [format "%s/%s hangs on %s, beside the leaf %s" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$parent getName] [$best getName]]
+}
+detailed_placement
+
+# Constraints with the tree in place
+# Port budgets now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+# Core tree window
+# The core tree must arrive between 300 and 350 ps at SS. Where the tree
+# comes out earlier, buffers right behind the clock mux make up the rest.
+set mux_net [[$block findBTerm core_clk] getNet]
+for {set depth 0} {$depth < 4} {incr depth} {
+  set next ""
+  foreach iterm [$mux_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal]} {
+        set next [$output getNet]
+      }
+    }
+    set tree_cell [is_tree_cell [[$iterm getInst] getMaster]]
+  }
+  set mux_net $next
+  if {!$tree_cell} break
+}
+set window_low 310.0
+for {set added 0} {$added < 12} {incr added} {
+  set latency [mean_clock_arrival core_clk slow]
+  if {$latency >= $window_low} break
+  insert_buffer -net [$mux_net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name core_clk_window -net_name core_clk_window
+  estimate_parasitics -placement
+}
+puts [format "Core clock mean arrival %.1f ps at SS after %d window buffers" $latency $added]
+
+# Timing repair at both corners
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+# Tree report
+set report $::env(REPORTS_DIR)/4_clock_trees.rpt
+report_clock_skew > $report
+foreach corner $::env(CORNERS) {
+  report_clock_latency -scenes $corner >> $report
+}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach corner $::env(CORNERS) {
+    puts [format "Clock %s mean arrival %.1f ps at %s" $name [mean_clock_arrival $name $corner] $corner]
+  }
+}

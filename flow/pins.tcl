@@ -1,0 +1,158 @@
+# Pin placement by edge
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_x0 [expr {double([$die xMin]) / $dbu}]
+set die_y0 [expr {double([$die yMin]) / $dbu}]
+set die_x1 [expr {double([$die xMax]) / $dbu}]
+set die_y1 [expr {double([$die yMax]) / $dbu}]
+set die_box [list $die_x0 $die_y0 $die_x1 $die_y1]
+set margin 2.0
+
+proc bus {name width} {
+  set bits {}
+  for {set i 0} {$i < $width} {incr i} {
+    lappend bits "${name}\[$i\]"
+  }
+  return $bits
+}
+
+proc port_names {pattern} {
+  lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]
+}
+
+# Spreads the pins evenly from one end of an edge segment to the other.
+proc spread {pins edge from to die} {
+  lassign $die die_x0 die_y0 die_x1 die_y1
+  set count [llength $pins]
+  set step [expr {($to - $from) / $count}]
+  set at [expr {$from + $step / 2}]
+  foreach pin $pins {
+    switch $edge {
+      bottom { place_pin -pin_name $pin -layer M5 -location [list $at $die_y0] -force_to_die_boundary }
+      top { place_pin -pin_name $pin -layer M5 -location [list $at $die_y1] -force_to_die_boundary }
+      left { place_pin -pin_name $pin -layer M4 -location [list $die_x0 $at] -force_to_die_boundary }
+    }
+    set at [expr {$at + $step}]
+  }
+}
+
+# Macro outlines in microns
+set lane_boxes {}
+set frame_boxes {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set outline [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    expr {double($value) / $dbu}
+  }]
+  switch [[$inst getMaster] getName] {
+    fakeregfile_64x64 { lappend lane_boxes $outline }
+    fakeram7_64x256 { lappend frame_boxes $outline }
+  }
+}
+
+# Lanes
+# South edge in lane order, each lane spread over the channel between its two
+# buffer macros, with its clock in the middle of its bits.
+if {[llength $lane_boxes] != 8} {
+  error "expected 8 lane buffer macros, found [llength $lane_boxes]"
+}
+set lane_boxes [lsort -real -index 0 $lane_boxes]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set west [lindex $lane_boxes [expr {2 * $lane}] 2]
+  set east [lindex $lane_boxes [expr {2 * $lane + 1}] 0]
+  set data [bus lane${lane}_data 128]
+  set pins [concat [lrange $data 0 63] rxclk$lane [lrange $data 64 127] lane${lane}_valid]
+  spread $pins bottom [expr {$west + $margin}] [expr {$east - $margin}] $die_box
+}
+
+# FEC encoder
+# North edge, between the frame buffer pairs
+set middle [expr {($die_x0 + $die_x1) / 2}]
+set west $die_x0
+set east $die_x1
+foreach box $frame_boxes {
+  lassign $box x0 y0 x1 y1
+  if {$x1 < $middle && $x1 > $west} {
+    set west $x1
+  }
+  if {$x0 > $middle && $x0 < $east} {
+    set east $x0
+  }
+}
+spread [concat [bus fec_data 480] fec_valid fec_req] top [expr {$west + $margin}] [expr {$east - $margin}] $die_box
+
+# West edge
+# Configuration, clocks, resets and scan, between the two macro rows
+set lane_top [tcl::mathfunc::max {*}[lmap box $lane_boxes {lindex $box 3}]]
+set frame_bottom [tcl::mathfunc::min {*}[lmap box $frame_boxes {lindex $box 1}]]
+set pins [concat \
+  [port_names cfg_req*] [port_names cfg_rsp*] \
+  core_rst_n [port_names lane*_rst_n] \
+  core_clk scan_clk \
+  scan_mode scan_en [port_names scan_in*] [port_names scan_out*]]
+spread $pins left [expr {$lane_top + $margin}] [expr {$frame_bottom - $margin}] $die_box
+
+# Clock entry
+# Each clock mux stands right at its clock pin, so every tree starts at its
+# pin. A lane's reset synchronizer stands beside its mux at the root of the
+# lane's tree, and its reset port wire, which is bounded as a crossing, makes
+# up the distance from the west edge instead of the tree.
+proc driven_cells {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend cells [$iterm getInst]
+    }
+  }
+  return $cells
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+set reach 4.0
+foreach clock {core_clk rxclk0 rxclk1 rxclk2 rxclk3} {
+  set port [$block findBTerm $clock]
+  lassign [$port getFirstPinLocation] ok pin_x pin_y
+  set pin_x [expr {double($pin_x) / $dbu}]
+  set pin_y [expr {double($pin_y) / $dbu}]
+  set mux [lindex [driven_cells [$port getNet]] 0]
+  if {![string match AO22* [[$mux getMaster] getName]]} {
+    error "$clock drives [$mux getName] and not its clock mux"
+  }
+  set members [list $mux]
+  foreach iterm [$mux getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} continue
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match INV* [[[$driver getInst] getMaster] getName]]} {
+        lappend members [$driver getInst]
+      }
+    }
+  }
+  if {$clock eq "core_clk"} {
+    set box [list $die_x0 [expr {$pin_y - $reach}] [expr {$die_x0 + 2 * $margin + $reach}] [expr {$pin_y + $reach}]]
+  } else {
+    foreach inst [driven_cells [output_net $mux]] {
+      if {[string match DFFASR* [[$inst getMaster] getName]]} {
+        lappend members $inst
+      }
+    }
+    set box [list [expr {$pin_x - $reach}] $die_y0 [expr {$pin_x + $reach}] [expr {$die_y0 + 2 * $margin + $reach}]]
+  }
+  set region [odb::dbRegion_create $block ${clock}_entry]
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region ${clock}_entry]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts "Clock entry of $clock: [llength $members] cells near [format {%.1f %.1f} $pin_x $pin_y]"
+}
