@@ -13,8 +13,9 @@ LOGS := $(FLOW_DIR)/logs/asap7/fuling_frm/base
 STAMPS := $(FLOW_DIR)/stamps
 
 include tools/tools.mk
+include tools/equiv.mk
 
-.PHONY: all synth floorplan place cts route final gds views ci-flow eco clean-flow FORCE
+.PHONY: all synth floorplan place cts route final gds views ci-flow eco clean-flow equiv ci FORCE
 all: gds views
 
 # Content stamps
@@ -138,3 +139,19 @@ clean-flow:
 FORCE:
 
 -include signoff/checks.mk
+
+# Equivalence of the placed netlist with the RTL
+equiv: $(RESULTS)/3_3_place_gp.v
+	$(call equivalence,$<)
+
+$(RESULTS)/3_3_place_gp.v:
+	$(MAKE) ci-flow
+
+# Checks on every landing
+CI_OUT := build/ci
+ci:
+	signoff run signoff/fuling_frm.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	$(MAKE) ci-flow
+	$(MAKE) equiv
+	signoff run signoff/fuling_frm.toml --early $(RESULTS)/3_3_place_gp.def --out $(CI_OUT)/early
+	$(MAKE) check-floorplan check-util check-selftest

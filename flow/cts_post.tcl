@@ -155,6 +155,34 @@ for {set added 0} {$added < 12} {incr added} {
 }
 puts [format "Core clock mean arrival %.1f ps at SS after %d window buffers" $latency $added]
 
+# Port buffers
+# Repair may fold a port's buffer into the logic behind it (seen on cfg_rsp_ready),
+# and sign-off wants a buffer at every switching port. Each data port keeps a
+# buffer, and repair may size it but not remove it.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  if {[string match {*clk*} [$bterm getName]]} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
+  set first_master [[[lindex $loads 0] getInst] getMaster]
+  set buffered [expr {[llength $loads] == 1 && [string match BUF* [$first_master getName]]}]
+  if {!$buffered} {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set name port_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name $name -net_name ${name}_net
+    set loads [$net getITerms]
+  }
+  foreach iterm $loads {
+    lappend port_buffers [[$iterm getInst] getName]
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "Port buffers held: [llength $port_buffers]"
+
 # Timing repair at both corners
 repair_timing_helper
 detailed_placement
