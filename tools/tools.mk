@@ -1,0 +1,22 @@
+# Tool commands behind the stage targets of the top-level Makefile
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+
+# Synthesis
+# The run record makes the exit code say whether the run came to its end.
+define SYNTHESIZE
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(INSTANCES) \
+		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+endef
+
+# Placement and routing, run by the flow's scripts
+LAYOUT_EXE := $(shell command -v $(LAYOUT_TOOL))
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version
+
+# Names in the constraints that match nothing, as the layout tool reports them
+define check_constraints
+	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1)
+endef
