@@ -530,9 +530,16 @@ output is unknown after reset.
 RTL freeze
 ==========
 
-The outline is fixed at the first synthesis and frozen with the RTL.
+The RTL is frozen at commit f54b790 ("Gate the port handshakes from the core
+reset flop itself"), with ``INSTANCES = 3`` as the default. Later RTL changes
+need a reason from a report, a review or a failing test, and go in as an ECO
+with its own patch and sign-off configuration.
 
 Outline
 =======
 
-The outline is recorded here at RTL freeze.
+The frozen netlist has 17,074.5 um2 of cells and macros (10,533.6 um2 of cells
+and 6,540.9 um2 for 8 lane-buffer macros and 3 frame buffers). At 48.0% that
+gives a core of 266.76 x 133.38 um (35,580 um2) and a die of 271.08 x 135.54 um
+(36,742 um2), exactly 2:1. The floorplan script derives the same outline from
+the frozen netlist on every run.

@@ -145,7 +145,9 @@ for {set depth 0} {$depth < 4} {incr depth} {
   set mux_net $next
   if {!$tree_cell} break
 }
-set window_low 310.0
+# The routed tree comes out about 15 ps later than this estimate and spreads about
+# 35 ps, so a mean of 300 ps here lands the sinks inside the 300 to 350 ps window.
+set window_low 300.0
 for {set added 0} {$added < 12} {incr added} {
   set latency [mean_clock_arrival core_clk slow]
   if {$latency >= $window_low} break
