@@ -15,7 +15,7 @@ STAMPS := $(FLOW_DIR)/stamps
 include tools/tools.mk
 include tools/equiv.mk
 
-.PHONY: all synth floorplan place cts route final gds views ci-flow eco clean-flow equiv ci FORCE
+.PHONY: all synth floorplan place cts route final gds views ci-flow eco clean-flow equiv ci signoff picture FORCE
 all: gds views
 
 # Content stamps
@@ -155,3 +155,13 @@ ci:
 	$(MAKE) equiv
 	signoff run signoff/fuling_frm.toml --early $(RESULTS)/3_3_place_gp.def --out $(CI_OUT)/early
 	$(MAKE) check-floorplan check-util check-selftest
+
+# Whole sign-off and the own checks on the built layout
+signoff: gds
+	signoff run signoff/fuling_frm.toml --out build/signoff-whole
+	$(MAKE) check-trees check-gray check-slvt check-util check-floorplan check-scan-sim check-reset-x
+
+# Layout picture for the README, up to M3
+picture: $(RESULTS)/6_final.gds
+	GDS=$< LAYER_PROPERTIES=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp IMAGE=doc/layout.png \
+	  WIDTH=900 HEIGHT=450 $(or $(PYTHON_EXE),python3) flow/picture.py

@@ -489,32 +489,35 @@ request against exactly 7 cycles and the filler before the first data.
      - rxclk at the ``core_clk`` period, 300G, slots 0 to 9 of every lane, requests at the ceiling
      - ``accepted_bits_per_cycle``, every kept block recovered, a single alignment
    * - floor
-     - rxclk + 100 ppm, every slot equipped, requests at the floor
+     - every rxclk + 100 ppm, lanes at distinct bit offsets off the byte boundary, false alignment patterns in the payload, every slot equipped, requests at the floor
      - no slip, payload
    * - 200g
      - lanes permuted and skewed by up to 40 words, bit offsets off the byte boundary, slots 0 to 9 of every lane
-     - payload, pad flags and counts
+     - payload, pad flags and counts, the exact block at which each lane locks
    * - 300g
      - lanes permuted and skewed, idle lane words, response stalls on the configuration stream
-     - payload, pad flags and counts
+     - payload, pad flags and counts, the exact block at which each lane locks
    * - core_reset
      - core reset in mid-traffic during a configuration write
      - no transfer after edge A + 1, request at edge 3, filler until edge 23, register reset values, realignment
    * - lane_reset
-     - each lane reset alone in mid-traffic, lane 2 with its clock stopped, lane 0 released with a marker at its edge 3
+     - each lane reset alone in mid-traffic, lane 2 with its clock stopped, every lane released with a marker at its edge 3
      - answers without a break, STATUS, lock one frame after release, realignment
    * - changes
-     - modulation, slot-map and lane-map changes through restarts, one restart written twice, an MFAS wrap
+     - modulation, slot-map and lane-map changes through restarts, one restart written twice, restarts timed so that the buffer handshake ends just before the next markers, an MFAS wrap
      - restart rule, stricter ceiling, the new streams
    * - config
      - register map, error statuses, one request at a time, response stalls, requests above the ceiling, a sticky bit set and cleared together
      - register values, the concurrent-request rules, underrun
    * - marker_loss
-     - the FAS of lane 2 corrupted in three frames
-     - LOSS_COUNT, DESKEW_ERRORS, STICKY, realignment, counter clear
+     - markers corrupted on every lane, three in a row on two lanes and two in a row on the others, then the reverse
+     - each LOSS_COUNT exactly, DESKEW_ERRORS, STICKY, realignment, counter clear
    * - slip
-     - lane 1 far faster than the core drains, requests at the floor
-     - SLIP_COUNT, STICKY, realignment
+     - three lanes filled to exactly 64 words at every read-pointer phase, then lanes 1 and 3 far faster than the core drains, requests at the floor
+     - no slip at 64 words, SLIP_COUNT, STICKY, realignment
+   * - meeting
+     - rxclk at exactly 4/3 of the core period, one lane missing every third marker, clears swept onto the edge of an event
+     - the meeting rules of counters and sticky bits, no loss from single misses
 
 ``accepted_bits_per_cycle`` counts the lane bits of the trailing lane per core
 cycle while every kept block is recovered in order at the FEC output, so a lost
