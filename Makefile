@@ -15,7 +15,7 @@ STAMPS := $(FLOW_DIR)/stamps
 include tools/tools.mk
 include tools/equiv.mk
 
-.PHONY: all synth floorplan place cts route final gds views ci-flow eco clean-flow equiv ci signoff picture FORCE
+.PHONY: all synth floorplan place cts route final gds views ci-flow eco clean-flow equiv ci ci-function ci-layout signoff picture FORCE
 all: gds views
 
 # Content stamps
@@ -148,13 +148,20 @@ $(RESULTS)/3_3_place_gp.v:
 	$(MAKE) ci-flow
 
 # Checks on every landing
+# The function checks and the layout checks run side by side.
 CI_OUT := build/ci
 ci:
+	$(MAKE) -j2 ci-function ci-layout
+	$(MAKE) check-selftest
+
+ci-function:
 	signoff run signoff/fuling_frm.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+
+ci-layout:
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	signoff run signoff/fuling_frm.toml --early $(RESULTS)/3_3_place_gp.def --out $(CI_OUT)/early
-	$(MAKE) check-floorplan check-util check-selftest
+	$(MAKE) check-floorplan check-util
 
 # Whole sign-off and the own checks on the built layout
 signoff: gds
