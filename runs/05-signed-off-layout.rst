@@ -43,3 +43,26 @@ and 1,351 or 1,352 flops (core) (``check-floorplan``), all 16 chains shifting a 
 the final netlist (``check-scan-sim``), and no unknown control output in 420 cycles after reset
 in the four-state simulation (``check-reset-x``). The placed netlist was proved equal to the
 RTL (``make equiv``).
+
+The whole sign-off run on this layout (``signoff run signoff/fuling_frm.toml --record``)
+ended as follows; its figures are in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       34 of 34 items passed
+   PASS  ir           2 of 2 items passed     drop/VDD 2.1196 % (at most 3), 14.8 mV
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed     28 of 30, 17 of 20 in control logic
+   figures: setup_slack_ns=0.086924 hold_slack_ns=0.009646 power_mw=122.53 synth_cells=67767
+   SIGNOFF PASS fuling_frm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  ==========  ==========
+item                        run 6       run 7
+==========================  ==========  ==========
+electrical (port buffers)   --          pass
+core tree, own check        308.8-346.5 306.2-339.4 ps
+unlisted crossings          1           0
+sign-off verdict            --          PASS
+==========================  ==========  ==========
