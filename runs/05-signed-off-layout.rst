@@ -37,6 +37,10 @@ synchronizer stage relative to its capture clock, delay from the source register
    u_lane_buffer3.rd_gray                           7        3.9      117.1  pass
    u_lane_buffer3.wr_gray                           7        5.4      116.4  pass
 
+With the sign-off run's own SS parasitics in place of the flow's, the same two checks read
+core_clk at 314.4 to 346.5 ps (skew 32.0 ps), the rx trees at 122.7 to 137.4 ps, and the Gray
+buses at most 40.8 ps of skew and 142.0 ps of delay, all passing.
+
 The other own checks on this layout: SLVT 0.0% of 80,435 cells (``check-slvt``), starting
 utilization 48.0% (``check-util``), the floorplan and scan targets with 16 chains of 724 (lanes)
 and 1,351 or 1,352 flops (core) (``check-floorplan``), all 16 chains shifting a pattern through
