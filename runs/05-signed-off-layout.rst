@@ -62,11 +62,11 @@ ended as follows; its figures are in ``runs/signoff.csv``.
    figures: setup_slack_ns=0.086924 hold_slack_ns=0.009646 power_mw=122.53 synth_cells=67767
    SIGNOFF PASS fuling_frm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-==========================  ==========  ==========
-item                        run 6       run 7
-==========================  ==========  ==========
-electrical (port buffers)   --          pass
-core tree, own check        308.8-346.5 306.2-339.4 ps
-unlisted crossings          1           0
-sign-off verdict            --          PASS
-==========================  ==========  ==========
+==========================  ==============  ==============
+item                        run 6           run 7
+==========================  ==============  ==============
+electrical (port buffers)   --              pass
+core tree, own check (ps)   308.8-346.5     306.2-339.4
+unlisted crossings          1               0
+sign-off verdict            --              PASS
+==========================  ==============  ==============
