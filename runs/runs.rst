@@ -8,7 +8,7 @@ global routing left over the adjusted capacity, DRC what the router reported, ar
 area without macros.
 
 ===  ==========  =========  ============  ========  ====  ========  ==========================  ====  ==========
-run  instances   RTL        stage         WNS (ps)  TNS   hold (ps) overflow                    DRC   cells um2
+run  instances   RTL        stage         WNS (ps)  TNS   hold ps   overflow                    DRC   cells um2
 ===  ==========  =========  ============  ========  ====  ========  ==========================  ====  ==========
 1    4           03672c0    placement     +14.8     0     -5 (1)    not routed                  --    22,663 (2)
 2    4           03672c0    clock tree    --        --    --        not routed                  --    --
