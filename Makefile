@@ -164,8 +164,9 @@ ci-layout:
 	$(MAKE) check-floorplan check-util
 
 # Whole sign-off and the own checks on the built layout
+SIGNOFF_FLAGS ?=
 signoff: gds
-	signoff run signoff/fuling_frm.toml --out build/signoff-whole
+	signoff run signoff/fuling_frm.toml $(SIGNOFF_FLAGS) --out build/signoff-whole
 	$(MAKE) check-trees check-gray check-slvt check-util check-floorplan check-scan-sim check-reset-x
 
 # Layout picture for the README, up to M3

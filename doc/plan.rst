@@ -396,8 +396,11 @@ The ``core_clk`` tree starts at its west pin and mux, runs a trunk to the
 centre of the die and spans the whole core, including the read clocks of all
 eight lane-buffer macros and the frame buffers. Its insertion delay must lie
 between 300 and 350 ps at SS with at most 80 ps of skew, because the encoder
-and host PCS are balanced to the same window. A delay at the root may be added
-to reach the window.
+and host PCS are balanced to the same window. We take a sink's insertion
+delay as its nominal arrival, midway between the early and late analyses,
+which is how sign-off takes a clock's latency. The tree builder alone gives
+about 292 ps at the earliest sinks, so a buffer right behind the mux adds the
+rest.
 
 Each rx tree starts at its south pin and mux and covers only its lane's
 quarter. The limit is 350 ps of insertion and 80 ps of skew, and we aim at

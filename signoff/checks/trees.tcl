@@ -28,8 +28,9 @@ report_worst_slack -max
 set to_ps [expr {[sta::unit_scale time] * 1e12}]
 
 # Insertion window and skew limit in ps
-# Skew is the spread of late arrivals at the clock pins, so the OCV derate
-# between early and late analysis is not counted as skew.
+# Each clock pin's insertion delay is its nominal arrival, midway between the
+# early and late analyses, as sign-off takes a clock's latency. Skew is the
+# spread of those arrivals, so the OCV derate is not counted as skew.
 set windows {
   core_clk 300 350 80
   rxclk0   0   350 80
@@ -52,11 +53,14 @@ foreach {clock least most skew_limit} $windows {
   set earliest ""
   set latest ""
   foreach pin $sinks {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-      error "trees: no arrival of $clock at [get_full_name $pin]"
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    foreach arrival [list $late $early] {
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        error "trees: no arrival of $clock at [get_full_name $pin]"
+      }
     }
-    set arrival [expr {$arrival * $to_ps}]
+    set arrival [expr {($late + $early) / 2 * $to_ps}]
     if {$earliest eq "" || $arrival < $earliest} {
       set earliest $arrival
       set earliest_pin [get_full_name $pin]
