@@ -19,7 +19,9 @@ Clocks
 ======
 
 ``core_clk`` enters on the west edge. Inside the block its insertion delay
-lies between 300 and 350 ps at SS with at most 80 ps of skew. The FEC encoder
+lies between 300 and 350 ps at SS with at most 80 ps of skew, taken as the
+nominal arrival at each clock pin (midway between the early and late
+analyses). The mean at the port registers is about 316 ps. The FEC encoder
 and the host PCS hang off the same root and must be balanced to that window,
 because the budgets of the FEC and configuration ports count from the mean
 clock arrival on both sides.

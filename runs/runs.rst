@@ -17,10 +17,11 @@ run  instances   RTL        stage         WNS (ps)  TNS   hold ps   overflow    
 5    3           ec11854    sign-off      +76.2     0     +9.6      49 edges, 1 track, free     48    19,593 (2)
 6    3           ec11854    GDS           +80.8     0     --        58 edges, 1 track, free     0     19,590 (2)
 7    3           f54b790    sign-off      +86.9     0     +9.6      103 edges, 1 track, free    0     12,958
+8    3           f54b790    sign-off      +80.6     0     +10.0     111 edges, 1 track, free    0     12,983
 ===  ==========  =========  ============  ========  ====  ========  ==========================  ====  ==========
 
 (1) before the clock tree, on macro inputs only. (2) design area with the macros.
 
 Records: runs 1 and 2 in ``01-first-placement.rst`` and ``02-first-clock-tree.rst``, runs 3
 and 4 in ``03-routed-four-instances.rst``, runs 5 and 6 in ``04-three-instances.rst``, run 7 in
-``05-signed-off-layout.rst``.
+``05-signed-off-layout.rst``, run 8 in ``06-core-tree-window.rst``.
