@@ -1,16 +1,16 @@
 name,figure,value
 fuling_frm,bench_accepted_bits_per_cycle,512
 fuling_frm,bench_fec_latency_cycles,7
-fuling_frm,cell_area_um2,12957.8
+fuling_frm,cell_area_um2,12982.6
 fuling_frm,core_area_um2,35580.4
 fuling_frm,die_area_um2,36742.2
 fuling_frm,excepted_endpoints,612
 fuling_frm,exceptions,10
-fuling_frm,hold_slack_ns,0.009646
+fuling_frm,hold_slack_ns,0.009979
 fuling_frm,max_delays_ns,0.6
 fuling_frm,period_ns,0.914
-fuling_frm,power_mw,122.532
-fuling_frm,setup_slack_ns,0.086924
+fuling_frm,power_mw,122.608
+fuling_frm,setup_slack_ns,0.080566
 fuling_frm,synth_cells,67767
 fuling_frm,timed_endpoints,80386
-fuling_frm,wire_length_um,704720
+fuling_frm,wire_length_um,705099
