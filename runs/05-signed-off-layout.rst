@@ -1,8 +1,10 @@
 Signed-off layout at three instances
 ====================================
 
-Run 7 is the layout that the README's figures come from: the frozen RTL (f54b790) at three
-instances, built by ``make`` from a clean flow folder. Two fixes went into it after run 6. A
+Run 7 was the first layout to pass the whole sign-off run: the frozen RTL (f54b790) at three
+instances, built by ``make`` from a clean flow folder. Run 8 (``06-core-tree-window.rst``)
+replaces it, because the tree check below read late, derated arrivals, and the core tree's
+nominal arrivals lay under the window. Two fixes went into it after run 6. A
 data port whose buffer timing repair had folded into an AND gate (cfg_rsp_ready) failed
 sign-off's electrical check on a first build of this RTL, so every port buffer is now held
 through repair. The window buffer behind the core clock mux then lifted the routed core tree
