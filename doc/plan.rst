@@ -548,4 +548,5 @@ The frozen netlist has 17,074.5 um2 of cells and macros (10,533.6 um2 of cells
 and 6,540.9 um2 for 8 lane-buffer macros and 3 frame buffers). At 48.0% that
 gives a core of 266.76 x 133.38 um (35,580 um2) and a die of 271.08 x 135.54 um
 (36,742 um2), exactly 2:1. The floorplan script derives the same outline from
-the frozen netlist on every run.
+the frozen netlist on every run, and the floorplan check fails a placed design
+whose die differs from it, as it would if synthesis moved the area.

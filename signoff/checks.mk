@@ -14,6 +14,10 @@ FINAL_SPEF ?= $(CHECK_RESULTS)/6_final.spef
 SCAN_LISTING ?= $(CHECK_RESULTS)/scan_chains.txt
 FUNC_SDC ?= constraints/fuling_frm_func.sdc
 CHECK_FLOW_CONFIG ?= flow/config.mk
+
+# Die outline frozen with the RTL (width and height in um); only the default
+# build has one
+FROZEN_OUTLINE ?= $(if $(filter 3,$(or $(INSTANCES),3)),271.08 135.54)
 MACRO_MODELS ?= rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeram7_64x256.sv
 
 # Kit views at the slow corner
@@ -46,7 +50,7 @@ endef
 trees_inputs = LIBERTY="$(CHECK_LIBERTY)" NETLIST=$(1) SPEF=$(2) SDC="$(3)" TOP=$(CHECKS_TOP) REPORT=$(4)
 slvt_inputs = LEF="$(CHECK_LEF)" DEF=$(1) REPORT=$(2)
 utilization_inputs = LEF="$(CHECK_LEF)" NETLIST=$(1) TOP=$(CHECKS_TOP) DEF=$(2) REPORT=$(3)
-floorplan_inputs = LEF="$(CHECK_LEF)" DEF=$(1) FLOW_CONFIG="$(2)" REPORT=$(3)
+floorplan_inputs = LEF="$(CHECK_LEF)" DEF=$(1) FLOW_CONFIG="$(2)" FROZEN_OUTLINE="$(FROZEN_OUTLINE)" REPORT=$(3)
 chains_inputs = LEF="$(CHECK_LEF)" LIBERTY="$(CHECK_LIBERTY)" DEF=$(1) SDC="$(2)" REPORT=$(3)
 
 .PHONY: check-trees check-gray check-slvt check-util check-floorplan check-scan-sim check-reset-x check-selftest
@@ -132,7 +136,7 @@ check-selftest: $(CHECKS_OUT)/models/cells.v
 	$(call expect_failure,utilization,$(call utilization_inputs,tests/cases/floorplan/netlist.v,tests/cases/floorplan/placed.def,$(SELFTEST_OUT)/utilization.rpt) \
 	  $(CHECK_OPENROAD) signoff/checks/utilization.tcl,$(SELFTEST_OUT)/utilization.log,utilization .*19.6%.*FAIL)
 	$(call expect_failure,floorplan,$(call floorplan_inputs,tests/cases/floorplan/placed.def,tests/cases/floorplan/settings.mk,$(SELFTEST_OUT)/floorplan.rpt) \
-	  $(CHECK_OPENROAD) signoff/checks/floorplan.tcl,$(SELFTEST_OUT)/floorplan.log,floorplan: 5 failed)
+	  $(CHECK_OPENROAD) signoff/checks/floorplan.tcl,$(SELFTEST_OUT)/floorplan.log,floorplan: 6 failed)
 	$(call expect_failure,chains,$(call chains_inputs,tests/cases/chains/placed.def,tests/cases/chains/constraints.sdc,$(SELFTEST_OUT)/chains.rpt) \
 	  $(CHECK_OPENROAD) signoff/checks/chains.tcl,$(SELFTEST_OUT)/chains.log,chains: 4 failed)
 	$(call expect_failure,scan-listing,tclsh signoff/checks/scan_chains.tcl tests/cases/scan_listing/scan_chains.txt $(SELFTEST_OUT)/listing.svh,$(SELFTEST_OUT)/scan-listing.log,cannot read)

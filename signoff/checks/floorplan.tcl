@@ -1,6 +1,6 @@
 # Placed design and flow settings against the floorplan
 
-foreach name {LEF DEF FLOW_CONFIG REPORT} {
+foreach name {LEF DEF FLOW_CONFIG FROZEN_OUTLINE REPORT} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     error "floorplan: $name is not set"
   }
@@ -56,6 +56,12 @@ if {$die_height <= 0 || $core_height <= 0} {
 set aspect [expr {$die_width / $die_height}]
 result [expr {abs($aspect - 2.0) <= 0.02}] outline \
   [format "die %.2f x %.2f um, width over height %.3f" $die_width $die_height $aspect]
+
+# The outline was frozen with the RTL, so a netlist whose area moved must not
+# move it unnoticed
+lassign $::env(FROZEN_OUTLINE) frozen_width frozen_height
+result [expr {abs($die_width - $frozen_width) < 0.005 && abs($die_height - $frozen_height) < 0.005}] frozen \
+  [format "die %.2f x %.2f um, frozen at %.2f x %.2f um" $die_width $die_height $frozen_width $frozen_height]
 
 # Pin sides
 set side_rules {
