@@ -29,8 +29,23 @@ Clock trees at SS (``make check-trees``, nominal arrivals, the flow's parasitics
    rxclk3       726     121.6     125.3     3.7  <= 350, skew <= 80     pass
 
 With the sign-off run's SS parasitics the same check reads 309.9 to 341.1 ps for core_clk
-(31.2 ps of skew) and 111.0 to 125.2 ps for the rx trees. The Gray buses read at most
-41.8 ps of skew and 143.9 ps of delay (41.6 and 141.2 ps on the sign-off parasitics).
+(31.2 ps of skew) and 111.0 to 125.2 ps for the rx trees.
+
+Gray pointer buses at SS (``make check-gray``, the flow's parasitics):
+
+.. code-block:: text
+
+   bus                                           bits  skew (ps) delay (ps)  result
+   u_lane_buffer0.rd_gray                           7       41.8      111.9  pass
+   u_lane_buffer0.wr_gray                           7       16.2      129.7  pass
+   u_lane_buffer1.rd_gray                           7        5.4      116.3  pass
+   u_lane_buffer1.wr_gray                           7       13.5      127.3  pass
+   u_lane_buffer2.rd_gray                           7       30.0      143.9  pass
+   u_lane_buffer2.wr_gray                           7        3.3      111.4  pass
+   u_lane_buffer3.rd_gray                           7        4.2      117.0  pass
+   u_lane_buffer3.wr_gray                           7        5.8      116.5  pass
+
+On the sign-off parasitics the buses read at most 41.6 ps of skew and 141.2 ps of delay.
 
 The whole sign-off run on this layout passed, with every check of run 7 and the record
 check, which compares the main figures with ``runs/signoff.csv``:
