@@ -80,6 +80,12 @@ gcell edges over adjusted capacity              103           111
 
 Run 7's nominal tree figures are its late arrivals divided by the 1.05 late derate, since
 every cell and net on a clock path carries that derate. They were not measured directly.
+Sign-off's DRC runs the deck on 79 of the die's 392 windows, drawn by a seed. Besides the
+whole run (seed 1), ``signoff run --only drc --seed N`` with seeds 2 to 5 passed on this layout,
+each with no violation beyond the rules that stock blocks break too. We did not work out how
+many distinct windows the five draws cover. The ECO stage (``make eco``) ran on the routed
+database and found nothing to repair (setup +81.6 ps, hold +13.1 ps in the flow's own view).
+
 The own checks all pass on run 8: SLVT 0.0%, starting utilization 48.0%, the floorplan and
 scan targets, all 16 chains in the scan shift simulation, and no unknown control output in the
 four-state reset simulation.
