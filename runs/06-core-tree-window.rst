@@ -60,6 +60,10 @@ check, which compares the main figures with ``runs/signoff.csv``:
    port_skew/func/SS/core_clk | 0.0074987 ns (at most 0.0457), ... mean 0.3159
    SIGNOFF PASS fuling_frm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The same run with ``--record`` in a clean clone at 76d3ad3 gave the same figures, which are now
+in ``runs/signoff.csv``, and a last whole run at 807edc5 (``make signoff``, the same layout)
+passed the lock and record checks with the rest, 29 checks in all.
+
 The sign-off figure ``clock_latency_ns`` (371.3 ps) is the largest mean arrival of any clock in
 any mode. It belongs to ``scan_clk`` at lane 3's mux in ``shift``, which crosses the die from
 the west edge and has no window.
