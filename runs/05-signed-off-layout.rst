@@ -2,9 +2,9 @@ Signed-off layout at three instances
 ====================================
 
 Run 7 was the first layout to pass the whole sign-off run: the frozen RTL (f54b790) at three
-instances, built by ``make`` from a clean flow folder. Run 8 (``06-core-tree-window.rst``)
-replaces it, because the tree check below read late, derated arrivals, and the core tree's
-nominal arrivals lay under the window. Two fixes went into it after run 6. A
+instances, built by ``make`` from a clean flow folder. Run 8 ("Core tree window at nominal
+arrival") replaces it, because the tree check below read late, derated arrivals, and the
+core tree's nominal arrivals lay under the window. Two fixes went into it after run 6. A
 data port whose buffer timing repair had folded into an AND gate (cfg_rsp_ready) failed
 sign-off's electrical check on a first build of this RTL, so every port buffer is now held
 through repair. The window buffer behind the core clock mux then lifted the routed core tree

@@ -22,6 +22,7 @@ run  instances   RTL        stage         WNS (ps)  TNS   hold ps   overflow    
 
 (1) before the clock tree, on macro inputs only. (2) design area with the macros.
 
-Records: runs 1 and 2 in ``01-first-placement.rst`` and ``02-first-clock-tree.rst``, runs 3
-and 4 in ``03-routed-four-instances.rst``, runs 5 and 6 in ``04-three-instances.rst``, run 7 in
-``05-signed-off-layout.rst``, run 8 in ``06-core-tree-window.rst``.
+Records: runs 1 and 2 in "First placement at four instances" and "First clock tree", runs 3
+and 4 in "Routed at four instances", runs 5 and 6 in "Three instances, first whole sign-off",
+run 7 in "Signed-off layout at three instances", and run 8 in "Core tree window at nominal
+arrival".
