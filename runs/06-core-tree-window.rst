@@ -95,7 +95,7 @@ scan targets, all 16 chains in the scan shift simulation, and no unknown control
 four-state reset simulation.
 
 The whole build and sign-off were repeated from a clean clone at commit 2fd3f4b, starting
-from an empty build folder (``make signoff``, 23 minutes on 8 threads). It ended in SIGNOFF
+from an empty build folder (``make signoff``, 30 minutes on 8 threads). It ended in SIGNOFF
 PASS with every figure of the report equal to run 8's, apart from the simulator's run time,
 and all own checks passed again. The four-instance bench (``make -f tests/bench.mk bench4``)
 passed its twelve runs on the same commit.
