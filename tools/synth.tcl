@@ -20,7 +20,9 @@ read_liberty $lib_dir/fakeram7_64x256.lib
 read_liberty $lib_dir/fakeregfile_64x64.lib
 
 # DFFHQx4 has no scan twin, and the scan swap after the floorplan brings in SDFH.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+# ICGx4 in RVT is the one clock gate that synthesis may infer.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx2* ICGx3* ICGx4*DC* ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_SL \
+  ICGx5* ICGx6* ICGx8* DFFHQx4_ASAP7_75t_*}
 
 # Wires of the kit
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -67,7 +69,16 @@ if {[llength $wrapped] == 0} {
 set_dont_touch $wrapped
 puts "Kept [llength $wrapped] instantiated kit cells"
 
+# Clock gates for register banks
+# Banks of fewer than 8 bits keep their hold mux, because a gate costs the clock
+# pin energy of about one and a half flops in every cycle. A gate drives at most
+# 24 flops, the tree's leaf cluster, so that it stands in for a leaf buffer
+# beside its bank. The lane receivers' banks are enabled in nearly every lane
+# cycle, and a gate there would only deepen the rx trees.
+set_clock_gating -cells ICGx4_ASAP7_75t_R -min_bits 8 -max_bits 24 -except {u_receiver*}
+
 synthesize -effort high -stages $out_dir/stages
+write_hints $out_dir/hints
 
 write_netlist $out_dir/fuling_frm.v
 report_results > $out_dir/results.txt
