@@ -88,6 +88,11 @@ define report_expect_failure
 	@echo "selftest $(1): fails as it should ($(3))"
 endef
 
+# power_split_case NAME: the generator on tests/cases/power_split/NAME.tsv
+power_split_case = $(REPORT_PYTHON) signoff/report/power_split.py --build fuling_frm --run "self-test" \
+  --signoff tests/cases/power_split/signoff --split tests/cases/power_split/$(1).tsv --limits signoff/fuling_frm.limits.toml \
+  --csv $(REPORT_SELFTEST)/power-$(1).csv --rst $(REPORT_SELFTEST)/power-$(1).rst
+
 report-selftest:
 	$(call report_expect_failure,paths-session,LEF="$(CHECK_LEF)" LIBERTY="$(CHECK_LIBERTY)" \
 	  NETLIST=tests/cases/trees_gray/netlist.v SPEF=tests/cases/report/missing.spef SDC=$(FUNC_SDC) TOP=$(CHECKS_TOP) \
@@ -98,3 +103,33 @@ report-selftest:
 	$(call report_expect_failure,clock-table,$(REPORT_PYTHON) signoff/report/clock_table.py --run "self-test" \
 	  --signoff $(SIGNOFF_OUT) --results $(RESULTS) --trees tests/cases/report/trees.tsv --gray tests/cases/report/gray.tsv \
 	  --csv $(REPORT_SELFTEST)/clock_table.csv --rst $(REPORT_SELFTEST)/clock_table.rst,cannot parse tests/cases/report/trees.tsv: line 3)
+	$(call report_expect_failure,power-split-session,SIGNOFF_OUT=tests/cases/power_split/signoff OUT=$(REPORT_SELFTEST)/split.tsv \
+	  openroad -threads 1 -no_init -no_splash -exit signoff/report/power_split.tcl,power-split: cannot read .*/power/power.tcl)
+	$(call report_expect_failure,power-split-truncated,$(call power_split_case,truncated),cannot parse tests/cases/power_split/truncated.tsv: no END line)
+	$(call report_expect_failure,power-split-sum,$(call power_split_case,unbalanced),the split does not add up)
+	@$(call power_split_case,good) > $(REPORT_SELFTEST)/power-split-good.log 2>&1 \
+	  || { tail -n 20 $(REPORT_SELFTEST)/power-split-good.log; echo "selftest power-split-good: the generator failed its good input"; exit 1; }
+	@echo "selftest power-split-good: passes its good input"
+
+# Power at TT of a whole sign-off run by top-level unit and kind, outside the
+# SRAM macros, with the macros as their views state. Each table is named by the
+# release it stands for, so that the tables of later releases stand beside it:
+#   make power-split BUILD=fuling_frm SIGNOFF_OUT=DIR POWER_RELEASE=1.0 POWER_RUN='release 1.0, run 8'
+POWER_RELEASE ?=
+POWER_RUN ?=
+POWER_OUT = build/report/power/$(BUILD)-$(POWER_RELEASE)
+POWER_TABLE = runs/power-$(BUILD)-$(POWER_RELEASE)
+POWER_THREADS := 4
+
+.PHONY: power-split
+power-split:
+	@[ -n "$(POWER_RELEASE)" ] || { echo "power-split: give POWER_RELEASE, as 1.0, which names the table"; exit 1; }
+	@[ -n "$(POWER_RUN)" ] || { echo "power-split: give POWER_RUN, as 'release 1.0, run 8'"; exit 1; }
+	@mkdir -p $(POWER_OUT)
+	@rm -f $(POWER_OUT)/split.tsv
+	@echo "power-split: session on $(SIGNOFF_OUT), see $(POWER_OUT)/session.log"
+	@SIGNOFF_OUT=$(SIGNOFF_OUT) OUT=$(POWER_OUT)/split.tsv \
+	  openroad -threads $(POWER_THREADS) -no_init -no_splash -exit signoff/report/power_split.tcl > $(POWER_OUT)/session.log 2>&1 \
+	  || { grep -v STA-1212 $(POWER_OUT)/session.log | tail -n 20; echo "power-split: session failed, see $(POWER_OUT)/session.log"; exit 1; }
+	$(REPORT_PYTHON) signoff/report/power_split.py --build $(BUILD) --run "$(POWER_RUN)" --signoff $(SIGNOFF_OUT) \
+	  --split $(POWER_OUT)/split.tsv --limits signoff/$(BUILD).limits.toml --csv $(POWER_TABLE).csv --rst $(POWER_TABLE).rst
