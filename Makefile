@@ -18,12 +18,7 @@ INSTANCES := 4
 RTL_DEFINES := FRM_INSTANCES=4 FRM_SCAN_CHAINS=18
 SYNTH_DIR := build/synth/fuling_frm_400g
 FLOW_BASE := build/flow-400g
-# On the wider die the east frame buffers' clock pins came out 16 to 20 ps
-# after the tree's latest register behind a BUFx8, and one BUFx4 window buffer left the
-# routed tree at 297 to 321 ps, two at 322 to 349 ps. One delay cell lands it
-# at 312 to 339 ps.
-BUILD_SETTINGS := SRAM_CLOCK_BUFFER=BUFx16f_ASAP7_75t_L CORE_WINDOW_BUFFER=HB1xp67_ASAP7_75t_L \
-                  CORE_WINDOW_LOW=330
+BUILD_SETTINGS :=
 else
 $(error BUILD is fuling_frm or fuling_frm_400g, not $(BUILD))
 endif
@@ -163,6 +158,7 @@ include signoff/checks.mk
 include flow/pictures.mk
 include signoff/report/report.mk
 include signoff/report/drc.mk
+include signoff/report/enable_share.mk
 include handoff/handoff.mk
 
 # Equivalence of the placed netlist with the RTL

@@ -69,12 +69,22 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 # Each SRAM clock pin gets a buffer of its own, and buffers behind the core
 # clock mux lift the core tree's estimated mean to at least CORE_WINDOW_LOW ps.
-export SRAM_CLOCK_BUFFER ?= BUFx8_ASAP7_75t_L
-export CORE_WINDOW_LOW ?= 318
-export CORE_WINDOW_BUFFER ?= BUFx4_ASAP7_75t_L
+# A BUFx6f there adds about 10 ps. A 25 fF macro clock pin behind a BUFx8 came
+# 5 to 12 ps after the latest register, and a BUFx16f takes it back.
+export SRAM_CLOCK_BUFFER ?= BUFx16f_ASAP7_75t_L
+export CORE_WINDOW_LOW ?= 335
+export CORE_WINDOW_BUFFER ?= BUFx6f_ASAP7_75t_L
 CLOCK_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_L \
-                  -sink_clustering_size 24 -sink_clustering_max_diameter 50 -max_skew 40 -apply_ndr none
+CTS_ROOT_BUFFERS ?= BUFx24_ASAP7_75t_L
+CTS_MAX_SKEW ?= 40
+CTS_CLUSTER_SINKS ?= 40
+CTS_CLUSTER_SPAN ?= 70
+CTS_MORE_ARGS ?=
+comma := ,
+export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf {$(subst $(comma), ,$(CTS_ROOT_BUFFERS))} \
+                  -sink_clustering_size $(CTS_CLUSTER_SINKS) -sink_clustering_max_diameter $(CTS_CLUSTER_SPAN) \
+                  -max_skew $(CTS_MAX_SKEW) \
+                  -apply_ndr none $(subst $(comma), ,$(CTS_MORE_ARGS))
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_pre.tcl

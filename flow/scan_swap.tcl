@@ -73,3 +73,29 @@ foreach entry $flops {
 }
 
 puts "scan swap: [llength $flops] flops replaced, $kept reset synchronizer flops kept"
+
+# Clock gate test enables
+# Synthesis ties the test enable of the gates that it infers low. In shift
+# every gate must pass the scan clock, so each takes scan_en as the RTL's own
+# gates do.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set moved 0
+foreach inst $gates {
+  set test_enable [$inst findITerm SE]
+  set tie_net [$test_enable getNet]
+  if {$tie_net eq $scan_enable} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr moved
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+}
+puts "scan swap: $moved clock gate test enables moved to scan_en"
