@@ -59,9 +59,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placed.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 
 # Timing repair, at both corners
-# Hold is repaired 10 ps beyond the check, for what extraction adds to the
-# estimates of placement and global routing.
-export HOLD_SLACK_MARGIN = 10
+# Hold must meet 10 ps at FF after extraction, and extraction took up to 3 ps
+# off the repaired margin of short paths between gated banks, so hold is
+# repaired 15 ps beyond the check on the estimates.
+export HOLD_SLACK_MARGIN = 15
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

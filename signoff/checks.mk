@@ -15,8 +15,8 @@ SCAN_LISTING ?= $(CHECK_RESULTS)/scan_chains.txt
 FUNC_SDC ?= constraints/fuling_frm_func.sdc
 CHECK_FLOW_CONFIG ?= flow/config.mk
 
-# Die outline of each build (width and height in um), frozen with the RTL
-FROZEN_OUTLINE ?= $(if $(filter 4,$(INSTANCES)),299.70 149.85,271.08 135.54)
+# Die outline of each build (width and height in um), from the netlist of release 1.1
+FROZEN_OUTLINE ?= $(if $(filter 4,$(INSTANCES)),286.74 143.37,260.28 130.14)
 MACRO_MODELS ?= rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeram7_64x256.sv
 
 # Kit views at the slow corner
