@@ -6,8 +6,11 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults they could show. Findings R1 to R14 come from that review, and S1 to
 S5 from a second review of the corrected plan. C1 is a change made after the
-first synthesis, reviewed in the same way. The plan and the interface
-specification carry every fix below.
+first synthesis, reviewed in the same way. G1 and G2 come from a review of the
+clock gating of release 1.1 (plan, Clock gating), in which a reviewer who had
+no part in it worked reset, restart, modulation changes, instance switching
+and scan shift through the section and the gated netlists. The plan and the
+interface specification carry every fix below.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +187,32 @@ specification carry every fix below.
      - serious
      - Payload queue and credits of 14 units per instance.
      - front-end unit bench at line rate over 30,000 cycles, line-rate run
+   * - G1
+     - The section claimed that a gate stands in for a leaf buffer and leads
+       its bank by one buffer stage. In the first gated layout the tree
+       builder had put a root buffer, and for spread banks leaf buffers, below
+       448 of 466 gates, so each gate's clock led its bank by 35 to 98 ps
+       (median 63 ps), which synthesis does not see when it times the
+       enables. Two gates served banks in two instances.
+     - moderate
+     - The section states the real lead, and the repair after the tree closes
+       the enable paths. The tree's leaf clusters grew from 24 to 40 sinks,
+       which took about 19 ps off the balanced depth of the four-instance
+       tree. Trees started only at the clock muxes and instance gates left
+       unbuffered gates with slews up to 344 ps, so the builder keeps its
+       tree below every gate. A gate whose bank spans two instances keeps
+       it, since the tree below it has a leaf buffer beside each part.
+     - sign-off setup and hold at SS and FF in both modes, on the enables
+       and the gating checks
+   * - G2
+     - The plan said that every clock gate is held open while the core reset
+       or a restart is active. Of the 466 inferred gates at three instances
+       only 44 have a reset term in their enable. Data banks without a reset
+       stay closed.
+     - minor
+     - The plan says that only the RTL's instance gates are held open in a
+       reset, and that an inferred gate opens where its registers have a
+       reset. Every gate whose bank has a synchronous reset has it in its
+       enable, and no gate mixes reset and unreset flops.
+     - core_reset, changes and 200g runs on the gated netlists, four-state
+       reset check

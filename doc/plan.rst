@@ -130,8 +130,10 @@ second edge, so a lane reset takes effect even when its ``rxclk`` has stopped.
 
 The core datapath reset is the core reset or a datapath restart. A restart
 lasts 4 cycles and leaves the configuration registers, the counters, the
-request pipeline and ``fec_valid`` alone. While either is active every clock
-gate is held open, so the gated instances are reset too.
+request pipeline and ``fec_valid`` alone. While either is active the instance
+gates are held open, so the gated instances are reset too. The gates that
+synthesis infers open in a reset only where their registers have one (see
+Clock gating).
 
 Lane buffer reset handshake
 ---------------------------
@@ -155,6 +157,92 @@ four-phase handshake in each direction:
 
 The receiver treats a buffer in its handshake as closed. It does not write and
 it does not count a slip.
+
+Clock gating
+============
+
+Most core registers load only when their unit has something to write: a
+payload queue slot, a frame word in the gearbox window, a configuration
+register. ASAP7 has no flop with an enable, so in release 1.0 each of these
+registers held its value through an AO32 mux and was clocked at every edge.
+From release 1.1 synthesis turns the enables of these banks into integrated
+clock gates (``ICGx4_ASAP7_75t_R``), and the RTL stays as it was frozen. The
+RTL's own instance gates in ``frm_interleaver`` (``frm_clock_gate``, one for
+each of instances 2 and 3) are unchanged, and the inferred gates of those
+instances sit behind them.
+
+The enable share of every bank on the workload, 200G and 300G runs is measured
+by ``make enable-share`` (Fuling-FRM clock gate enable share), and the power
+split of release 1.0 by ``make power-split`` (Fuling-FRM power split). Together
+they decide where a gate pays:
+
+========================== ============ ======================================
+Unit                       Gated        Reason
+========================== ============ ======================================
+assemblers (payload queue  nearly all   written in about one cycle in ten
+and frame words)
+gearboxes (window)         the window   each 256-bit word is written once in
+                                        about eight cycles
+configuration              registers    written by configuration packets only
+distributor, deskew, slot  small banks  enabled in 20 to 45% of cycles
+remover, frame buffers
+lane receivers             none         enabled in 90 to 100% of lane cycles
+lane buffers, reorder,     none         no enable, or loaded in every cycle
+interleaver output
+========================== ============ ======================================
+
+The rules are these:
+
+* A bank needs at least 8 flops that share an enable. A gate costs about the
+  clock pin energy of one and a half flops in every cycle and 0.31 um2, so a
+  smaller bank keeps its hold mux.
+* A gate drives at most 24 flops, so that a bank covers a small area and the
+  gate and the buffers below it can stand beside it. A larger bank gets
+  several gates on one enable.
+* The lane receivers get no gates. Their banks are enabled in almost every lane
+  cycle, and a gate would only add a stage to the rx trees and to the hold delay
+  on the lane inputs.
+
+At three instances synthesis infers 466 gates for 9,877 flops, and at four 611
+gates for 13,004 flops.
+
+Reset, restart and instance switching
+-------------------------------------
+
+A register with a synchronous reset loads its reset value whatever its
+enable. Synthesis therefore builds the gate of such a bank from the bank's
+own enable OR its reset term, so the gate is open while its registers are in
+reset. Data registers without a reset (the payload queue words, the window
+words) keep their plain enable, as their value is not used until written. The
+datapath restart drives the same reset as ``core_rst_n`` inside the core, so a
+restart opens the datapath's gates in the same way, and a newly switched-on
+instance is reset through its opened instance gate before it primes its frame
+buffer. A gate whose bank is idle
+after reset simply stays closed, and its registers keep their reset values.
+An inferred gate behind an instance gate passes edges only while both are
+open, which is the intended behaviour for a switched-off instance.
+
+Scan
+----
+
+Synthesis ties the test enable (SE) of the gates it infers low. The scan swap
+after the floorplan connects every gate's SE to ``scan_en``, as the RTL's
+instance gates already are. In ``shift`` the SDC holds ``scan_en`` at 1, so
+every gate passes ``scan_clk`` whatever its enable, and every scan flop stays
+on its chain. In ``func`` ``scan_en`` is 0 and only the enables count.
+
+Timing
+------
+
+The enable of a gate is checked against the gate's own clock pin, at setup
+and hold, at SS and FF and in both modes. The tree builder hangs a small tree
+below every gate, a root buffer and, for a spread bank, leaf buffers, and
+balances it against the rest of the core tree. The gate's clock therefore
+arrives two to four buffer stages (about 60 ps at SS) before its bank's,
+which the enable path loses in setup and gains in hold. Synthesis times the
+enables with ideal clocks and does not see this lead, so the repair after
+the tree closes what is left. The tree window counts the gated flops, the
+ungated flops and the SRAM clock pins alike.
 
 Memories
 ========
@@ -398,9 +486,14 @@ eight lane-buffer macros and the frame buffers. Its insertion delay must lie
 between 300 and 350 ps at SS with at most 80 ps of skew, because the encoder
 and host PCS are balanced to the same window. We take a sink's insertion
 delay as its nominal arrival, midway between the early and late analyses,
-which is how sign-off takes a clock's latency. The tree builder alone gives
-about 292 ps at the earliest sinks, so a buffer right behind the mux adds the
-rest.
+which is how sign-off takes a clock's latency. The tree's leaf clusters hold
+up to 40 sinks within 70 um. Below every clock gate the builder hangs a small
+tree of its own and balances it against the rest, so the gated banks set the
+depth of the whole tree. Where the balanced tree comes out early, buffers
+right behind the mux add the rest, each a BUFx6f of about 10 ps. At three
+instances one of them lands the routed tree at about 306 to 335 ps, and at
+four instances the deeper tree needs none (about 307 to 338 ps, both with the
+flow's parasitics, which read about 6 ps below sign-off's).
 
 Each rx tree starts at its south pin and mux and covers only its lane's
 quarter. The limit is 350 ps of insertion and 80 ps of skew, and we aim at
@@ -550,3 +643,20 @@ gives a core of 266.76 x 133.38 um (35,580 um2) and a die of 271.08 x 135.54 um
 (36,742 um2), exactly 2:1. The floorplan script derives the same outline from
 the frozen netlist on every run, and the floorplan check fails a placed design
 whose die differs from it, as it would if synthesis moved the area.
+
+Release 1.1 takes the outline again from its gated netlist, at the same 48%
+and 2:1. The clock gates replace most hold muxes, so the cells shrink and the
+die with them. The macros and the lane pins do not bind at this size. The
+south edge holds 520 lane pins on a 256 um core edge (about 0.5 um a pin),
+and the north row needs 125 um of the 256 um core width at three instances
+(183 of 282 um at four).
+
+===================  ================  ===========  ===============  ===============
+Build                Cells and macros  Utilization  Core (um)        Die (um)
+===================  ================  ===========  ===============  ===============
+``fuling_frm``       15,746.3 um2      48.1%        255.96 x 127.98  260.28 x 130.14
+``fuling_frm_400g``  19,155.3 um2      48.0%        282.42 x 141.21  286.74 x 143.37
+===================  ================  ===========  ===============  ===============
+
+The dies are 33,873 um2 and 41,110 um2, against 36,742 um2 and 44,910 um2 in
+release 1.0.
