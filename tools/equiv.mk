@@ -7,6 +7,74 @@ EQUIV_LIBRARY = $(foreach group,AO INVBUF OA SEQ SIMPLE, \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 
+# Clock mux cuts
+# eqcheck takes an inferred clock gate for the enable of its flops only where
+# the gate's clock comes from a clock input through buffers, inverters and other
+# gates, and the constant scan_mode does not clear the AO22 of a scan clock mux.
+# So each mux is cut in the reference, the netlist and every stage: its output
+# becomes a clock input, and its four input pins become outputs, which the check
+# still compares. A mux of another cell fails the cut, since the cut would hide it.
+CLOCK_MUXES := u_core_clock_mux u_rx_clock_mux0 u_rx_clock_mux1 u_rx_clock_mux2 u_rx_clock_mux3
+CLOCK_MUX_CELL := AO22x2_ASAP7_75t_R
+CLOCK_MUX_CLOCKS = $(shell echo $(foreach mux,$(CLOCK_MUXES),cut_$(mux)_Y) | sed 's/ /, /g')
+
+define CLOCK_MUX_CUT
+BEGIN {
+  RS = ";"
+  count = split(muxes, list, " ")
+  for (i = 1; i <= count; i++) wanted[list[i] ".u_clock_select"] = list[i]
+}
+
+FNR == NR {
+  records = FNR
+  name = $$2
+  sub(/^\\/, "", name)
+  if (!(name in wanted) || $$1 != cell) next
+  base = "cut_" wanted[name]
+  rest = $$0
+  text = ""
+  while (match(rest, /\.[A-Za-z0-9_]+\([^()]*\)/)) {
+    pin = substr(rest, RSTART + 1, RLENGTH - 2)
+    rest = substr(rest, RSTART + RLENGTH)
+    net = substr(pin, index(pin, "(") + 1)
+    pin = substr(pin, 1, index(pin, "(") - 1)
+    sub(/^[ \t\n]+/, "", net)
+    sub(/[ \t\n]+$$/, "", net)
+    port = base "_" pin
+    ports = ports port ", "
+    if (pin == "Y") {
+      decls = decls "\n  input " port ";"
+      text = text "\n  assign " net " = " port " ;"
+    } else {
+      decls = decls "\n  output " port ";"
+      text = text "\n  assign " port " = " net " ;"
+    }
+  }
+  cut[FNR] = text
+  found++
+  next
+}
+
+FNR == 1 && found != count {
+  print FILENAME ": " found " of " count " clock muxes found" > "/dev/stderr"
+  exit 1
+}
+
+FNR in cut { printf "%s", cut[FNR]; next }
+
+!header && /(^|\n)module / {
+  header = 1
+  start = index($$0, "(")
+  printf "%s%s%s;%s", substr($$0, 1, start), ports, substr($$0, start + 1), decls
+  next
+}
+
+FNR == records { printf "%s", $$0; next }
+
+{ printf "%s;", $$0 }
+endef
+export CLOCK_MUX_CUT
+
 # equivalence NETLIST: the reference leaves out scan_out, and a copy of the
 # netlist turns it into a wire, because the RTL ties it low and the chains drive it.
 define equivalence
@@ -14,8 +82,14 @@ define equivalence
 	$(SYNTH_TOOL) ref --top fuling_frm $(addprefix --lib ,$(EQUIV_LIBRARY)) \
 	  --remove-port scan_out \
 	  -o $(EQUIV_DIR)/in/reference.v $(shell sed -e 's:#.*::' rtl/files.f) > $(EQUIV_DIR)/reference.log 2>&1
-	awk -f flow/strip_scan_out.awk $(1) > $(EQUIV_DIR)/in/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	awk -f flow/strip_scan_out.awk $(1) > $(EQUIV_DIR)/netlist.v
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
+	printf '%s\n' "$$CLOCK_MUX_CUT" > $(EQUIV_DIR)/cut.awk
+	cd $(EQUIV_DIR) && for design in in/reference.v netlist.v in/hints/*.v; do \
+	  awk -v muxes='$(CLOCK_MUXES)' -v cell=$(CLOCK_MUX_CELL) -f cut.awk $$design $$design > $$design.cut || exit 1; \
+	done
+	cd $(EQUIV_DIR) && mv netlist.v.cut in/netlist.v && rm netlist.v && \
+	  for design in in/reference.v in/hints/*.v; do mv $$design.cut $$design; done
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
@@ -26,10 +100,12 @@ define equivalence
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
-	  "clock: [core_clk, rxclk0, rxclk1, rxclk2, rxclk3, scan_clk]" \
+	  "clock: [core_clk, rxclk0, rxclk1, rxclk2, rxclk3, scan_clk, $(CLOCK_MUX_CLOCKS)]" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0, scan_mode: 0}" \
-	  "hints: ['in/stages']" \
+	  "clock_gates: as_enables" \
+	  "hints: ['in/hints']" \
+	  "threads: 4" \
 	  "budget_wall_s: 1500" \
 	  "report_json: report.json" \
 	  > $(EQUIV_DIR)/job.yaml
