@@ -133,3 +133,20 @@ power-split:
 	  || { grep -v STA-1212 $(POWER_OUT)/session.log | tail -n 20; echo "power-split: session failed, see $(POWER_OUT)/session.log"; exit 1; }
 	$(REPORT_PYTHON) signoff/report/power_split.py --build $(BUILD) --run "$(POWER_RUN)" --signoff $(SIGNOFF_OUT) \
 	  --split $(POWER_OUT)/split.tsv --limits signoff/$(BUILD).limits.toml --csv $(POWER_TABLE).csv --rst $(POWER_TABLE).rst
+
+# Each inferred clock gate's distance from the middle of the flops that it
+# clocks, on the final database
+GATE_PLACEMENT_OUT = build/report/$(BUILD)/gate_placement.tsv
+.PHONY: gate-placement gate-placement-selftest
+gate-placement:
+	@mkdir -p $(dir $(GATE_PLACEMENT_OUT))
+	@ODB=$(RESULTS)/6_final.odb OUT=$(GATE_PLACEMENT_OUT) $(LAYOUT_EXE) -threads 2 -exit signoff/report/gate_placement.tcl \
+	  > $(GATE_PLACEMENT_OUT).log 2>&1 || { tail -n 5 $(GATE_PLACEMENT_OUT).log; exit 1; }
+	@grep '^gate placement:' $(GATE_PLACEMENT_OUT).log
+
+gate-placement-selftest:
+	$(call report_expect_failure,gate-placement,ODB=tests/cases/report/absent.odb OUT=$(REPORT_SELFTEST)/gates.tsv \
+	  $(LAYOUT_EXE) -threads 1 -exit signoff/report/gate_placement.tcl,gate placement: cannot read tests/cases/report/absent.odb)
+
+# The newer generators' self-tests run with the others
+report-selftest: gate-placement-selftest enable-share-selftest
