@@ -12,7 +12,8 @@ INSTANCES := 3
 RTL_DEFINES :=
 SYNTH_DIR := build/synth/instances-3
 FLOW_BASE := build/flow
-BUILD_SETTINGS :=
+# Its scan_en tree is repaired before global routing (flow/route_pre.tcl).
+BUILD_SETTINGS := REPAIR_SCAN_ENABLE=1
 else ifeq ($(BUILD),fuling_frm_400g)
 INSTANCES := 4
 RTL_DEFINES := FRM_INSTANCES=4 FRM_SCAN_CHAINS=18
