@@ -55,7 +55,11 @@ report_worst_slack -min
 set groups {}
 if {$::env(MODE) eq "func"} {
   foreach clock {core_clk rxclk0 rxclk1 rxclk2 rxclk3} {
-    dict set groups $clock [list clocked -from [all_registers -clock $clock -clock_pins] -to [all_registers -clock $clock]]
+    set ends [all_registers -clock $clock]
+    if {[regexp {^rxclk(\d)$} $clock -> lane]} {
+      set ends [concat $ends [get_pins "u_lane_buffer$lane.u_regfile_*/w*_in*"]]
+    }
+    dict set groups $clock [list clocked -from [all_registers -clock $clock -clock_pins] -to $ends]
   }
   dict set groups crossings [list bounded -path_group {{path delay}}]
   set gray_sources [get_cells {u_lane_buffer*.wr_gray[*]* u_lane_buffer*.rd_gray[*]*}]

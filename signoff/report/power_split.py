@@ -50,7 +50,9 @@ def number(path, line, row, name):
         value = float(row[name])
     except ValueError:
         raise InputError(f"cannot parse {path}: line {line}: {name} is {row[name]!r}")
-    if value != value or value < 0:
+    # Liberty's internal energy can be a little below zero on some arcs, so only
+    # switching, leakage and totals must not be negative.
+    if value != value or (value < 0 and "internal" not in name):
         raise InputError(f"cannot parse {path}: line {line}: {name} is {row[name]!r}")
     return value
 

@@ -14,16 +14,19 @@ SIGNOFF_OUT ?= build/signoff-whole$(if $(filter fuling_frm_400g,$(BUILD)),-400g)
 
 # The layout each build's sign-off run was made on, as the documents name it.
 # A build without an entry here takes REPORT_RUN from the command line.
-REPORT_RUN_fuling_frm = sign-off run of the run-8 layout
-REPORT_RUN_fuling_frm_400g = sign-off run of the run-13 layout
+REPORT_RUN_fuling_frm = sign-off run of the run-22 layout
+REPORT_RUN_fuling_frm_400g = sign-off run of the run-21 layout
 REPORT_RUN ?= $(REPORT_RUN_$(BUILD))
 
-# Kit views at a corner (SS, TT or FF), the ones sign-off reads
+# Kit views at a corner (SS, TT or FF), the ones sign-off reads. The SEQ views
+# of RVT and LVT come from the sign-off run's own copies, whose clock gate arcs
+# carry no condition. The kit's leave the gated registers unclocked in shift mode.
+report_seq = $(if $(filter SLVT,$(1)),,$(SIGNOFF_OUT)/liberty)$(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
 report_liberty = $(foreach vt,RVT LVT SLVT, \
     $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
     $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
     $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
-    $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+    $(call report_seq,$(vt),$(1)) \
     $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
   $(CHECK_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib $(CHECK_PLATFORM)/lib/NLDM/fakeram7_64x256.lib
 
