@@ -9,9 +9,18 @@ Configuration, the resets, the clocks other than the lane clocks, and scan are o
 edge. Nothing is on the east edge. The behaviour at the ports is given in the Fuling-FRM
 interface specification, and the floorplan, budgets and clock trees in the Fuling-FRM plan.
 
-Two builds are signed off and handed off as production blocks. Each passed the whole sign-off
-run (SIGNOFF PASS) and the project's own checks on its final layout, and every figure below
-names the build and the run it comes from.
+Two builds are handed off as production blocks, and every figure below names the build and
+the run it comes from. Release 1.1 clocks most core register banks through gates that
+synthesis infers (Clock gates) and gives both builds new, smaller layouts. The function, the
+ports and the pin order are those of release 1.0, but the pins stand at new places.
+
+Both layouts, run 22 of the default build and run 21 of the 400G build, passed their whole
+sign-off runs with the release bars (SIGNOFF PASS) and the project's own checks. The default
+build's run 21 had failed its run on the slew limit alone, at 30 scan enable pins of the
+configuration registers (up to 376 ps at SS against 320 ps), because the functional
+constraints hold ``scan_en`` at 0 and the repairs never saw its tree. Run 22 repeats run 21
+with that tree rebuilt before global routing, and keeps its pins, supply straps and clock
+gates.
 
 ==========================  ===============================  ===============================
                             ``fuling_frm`` (default)         ``fuling_frm_400g``
@@ -19,16 +28,17 @@ names the build and the run it comes from.
 FlexO instances             3                                4
 modulations                 200G, 300G                       200G, 300G, 400G
 scan chains                 16 (4 lane, 12 core)             18 (4 lane, 14 core)
-die (um)                    271.08 x 135.54                  299.70 x 149.85
-cells after synthesis       67,767                           82,058
-layout                      run 8                            run 13
+die (um)                    260.28 x 130.14                  286.74 x 143.37
+cells after synthesis       53,683                           63,434
+inferred clock gates        466, on 9,877 flops              611, on 13,004 flops
+layout                      run 22                           run 21
 whole sign-off run          ``build/signoff-whole``          ``build/signoff-whole-400g``
 ==========================  ===============================  ===============================
 
-The run records are "Core tree window at nominal arrival" (run 8) and "Four-instance build"
-(run 13). A group that must carry 400G needs ``fuling_frm_400g``, because the default build
-has no 400G mode. The two builds have the same ports apart from the width of ``scan_in`` and
-``scan_out``, and the same pin order, but the pins stand at different places (Pins).
+Runs 14 to 21 are recorded in "Clock gating". A group that must carry 400G needs
+``fuling_frm_400g``, because the default build has no 400G mode. The two builds have the same
+ports apart from the width of ``scan_in`` and ``scan_out``, and the same pin order, but the
+pins stand at different places (Pins).
 
 Clocks
 ======
@@ -40,40 +50,40 @@ The budgets of the FEC and configuration ports count from the mean arrival of ``
 our port registers, so the FEC encoder, the host PCS and the management logic must be balanced
 to that arrival at each corner. Sign-off measures it on its own extracted parasitics:
 
-=====================================  ====================  ====================
-core_clk at the port registers (ps)    ``fuling_frm``        ``fuling_frm_400g``
-=====================================  ====================  ====================
-mean arrival, SS                       315.9                 326.8
-mean arrival, TT                       238.3                 244.0
-mean arrival, FF                       194.5                 196.7
-largest offset from the mean           8.9 (FF)              6.3 (FF)
-=====================================  ====================  ====================
+===================================  ==============  ===================
+core_clk at the port registers (ps)  ``fuling_frm``  ``fuling_frm_400g``
+===================================  ==============  ===================
+mean arrival, SS                     326.1           323.4
+mean arrival, TT                     244.3           243.7
+mean arrival, FF                     197.9           197.9
+largest offset from the mean         13.1 (SS)       8.4 (SS)
+===================================  ==============  ===================
 
-The arrivals come from each build's whole sign-off run (``clocks`` check, ``port_skew`` items
-of mode ``func``), over 574 port registers in the default build and 581 in the 400G build.
-Sign-off allows an offset of at most 45.7 ps.
+The arrivals come from each build's whole sign-off run (``clocks`` check,
+``port_skew`` items of mode ``func``), over 577 port registers in the default build and 581 in
+the 400G build. Sign-off allows an offset of at most 45.7 ps.
 
 The tree as a whole must lie inside the window of 300 to 350 ps at SS with at most 80 ps of
 skew, each clock pin taken at its nominal arrival (midway between the early and late
-analyses). The nominal arrivals at SS are these:
+analyses). The clock pins are those of every flop, behind a clock gate or not, and of the
+SRAM macros. The gates' own clock pins are not counted. The nominal arrivals at SS are these:
 
 ==========================  ===============================  ===============================
-core_clk tree, nominal, SS  ``fuling_frm`` (run 8)           ``fuling_frm_400g`` (run 13)
+core_clk tree, nominal, SS  ``fuling_frm`` (run 22)          ``fuling_frm_400g`` (run 21)
 ==========================  ===============================  ===============================
-on sign-off's parasitics    309.9 to 341.1 ps, mean 316.0,   316.6 to 345.3 ps, mean 326.8,
-                            skew 31.2 ps                     skew 28.7 ps
-on the flow's parasitics    304.3 to 334.7 ps, skew 30.4 ps  312.4 to 339.2 ps, skew 26.8 ps
+on sign-off's parasitics    309.2 to 340.8 ps, mean 326.1,   312.3 to 342.7 ps, mean 323.4,
+                            skew 31.6 ps                     skew 30.4 ps
+on the flow's parasitics    306.0 to 335.4 ps, skew 29.4 ps  306.8 to 338.0 ps, skew 31.2 ps
 clock pins                  16,238                           20,445
 ==========================  ===============================  ===============================
 
 The figures on the flow's parasitics are the tree check of each run (``make check-trees``).
-On sign-off's parasitics, the default build's figures are the clock table committed with its
-hand-off views (``make clock-table``). The 400G build's were read for these notes with the same
-tree check on the SS parasitics of its sign-off run, since no clock table of that build is
-committed. The standalone constraints of
-the hand-off are written on the flow's parasitics, so their arrivals are a few ps earlier than
-sign-off's (310.5 ps mean for the default build at SS). The Hand-off document, section
-"Standalone constraints", gives the reason and the size of the difference.
+Those on sign-off's parasitics were read for these notes with the same tree check on the SS
+parasitics of each build's whole sign-off run, which is how ``make clock-table`` makes the
+clock table of the hand-off, and they equal that table. The standalone constraints of the hand-off are written on the flow's
+parasitics, so their arrivals are a few ps earlier than sign-off's (322.4 ps mean for the
+default build at SS). The Hand-off document, section "Standalone constraints", gives the
+reason and the size of the difference.
 
 Lane clocks
 -----------
@@ -83,28 +93,31 @@ in the middle of them. A lane budget counts from the ``rxclkN`` edge at our pin,
 routes the clock, the 128 data bits and ``laneN_valid`` of a lane as one matched group. At our
 pins the data must change no earlier than the clock edge (``-min 0``) and settle no later than
 550 ps after it (``-max 550``). The lane clocks are asynchronous to ``core_clk`` and to each
-other and need no balancing against anything. Our own rx trees are kept shallow, at about
-120 ps, because each lane input bit needs a delay inside the block about equal to the rx
-insertion at FF to meet hold (Fuling-FRM plan, Timing budgets):
+other and need no balancing against anything. The lane domains have no clock gates, and our
+own rx trees are kept shallow, because each lane input bit needs a delay inside the block
+about equal to the rx insertion at FF to meet hold (Fuling-FRM plan, Timing budgets):
 
-============================================  =======  =======  =======  =======
-mean arrival at the port registers, SS (ps)   rxclk0   rxclk1   rxclk2   rxclk3
-============================================  =======  =======  =======  =======
-``fuling_frm``, run 8 sign-off                116.8    116.2    122.0    122.7
-``fuling_frm_400g``, run 13 sign-off          120.6    122.4    122.0    126.8
-============================================  =======  =======  =======  =======
+===========================================  ======  ======  ======  ======
+mean arrival at the port registers, SS (ps)  rxclk0  rxclk1  rxclk2  rxclk3
+===========================================  ======  ======  ======  ======
+``fuling_frm``, run 22 sign-off              121.6   119.2   126.2   131.4
+``fuling_frm_400g``, run 21 sign-off         120.4   124.3   128.0   172.3
+===========================================  ======  ======  ======  ======
 
-At FF the means are 68.2 to 71.8 ps (default) and 71.9 to 74.1 ps (400G). On the default
-build the worst lane input path has +335.5 ps of setup slack at SS and +37.4 ps of hold slack
-at FF (Worst paths of fuling_frm, Lane inputs), and on the 400G build +321.5 ps and
-+34.9 ps (Worst paths of fuling_frm_400g, Lane inputs).
+At FF the means are 70.7 to 76.2 ps (default) and 71.0 to 74.9 ps (400G), apart from rxclk3
+of the 400G build at 100.7 ps. That tree is the deepest of the lane trees, and lane 3 has the
+400G build's worst lane input setup. On the default build (run 22) the worst lane input path
+has +313.9 ps of setup slack at SS and +37.6 ps of hold slack at FF, and on the 400G build
++236.1 ps and +39.0 ps. These slacks come from our own timing sessions on the SS and FF
+parasitics of each build's sign-off run, set up as for the worst-path excerpts
+(``make paths``).
 
 Scan clock
 ----------
 
 ``scan_clk`` runs at 100 MHz (10 ns) in shift mode only. In the functional mode ``scan_mode``
 and ``scan_en`` must be 0, which holds the five clock muxes (``core_clk`` and the four
-``rxclkN``) on their functional inputs.
+``rxclkN``) on their functional inputs and leaves every clock gate to its own enable.
 
 Pins
 ====
@@ -112,42 +125,42 @@ Pins
 Every signal pin is a 0.024 x 0.084 um shape, on M4 on the west edge and on M5 on the north
 and south edges. The positions below are pin centres along the edge, measured from the die's
 south-west corner (x on the north and south edges, y on the west edge), in um. They were read
-from the final DEF of each build (run 8 and run 13), which are the layouts that sign-off
-passed. Every bus runs with bit 0 at the low end, west or south.
+from the final DEF of each build (run 22 and run 21), and run 22 left every pin of run 21 in
+place. Every bus runs with bit 0 at the low end, west or south.
 
 West edge, from south to north:
 
-=========================================  =====  ===================  ===================
-pins                                       count  ``fuling_frm``       ``fuling_frm_400g``
-=========================================  =====  ===================  ===================
-``cfg_req_data[31:0]``                     32     31.356 to 46.860     31.404 to 50.316
-``cfg_req_ready``                          1      47.388               50.892
-``cfg_req_valid``                          1      47.868               51.516
-``cfg_rsp_data[31:0]``                     32     48.348 to 63.900     52.140 to 71.004
-``cfg_rsp_ready``                          1      64.380               71.628
-``cfg_rsp_valid``                          1      64.860               72.252
-``core_rst_n``                             1      65.388               72.828
-``lane0_rst_n`` to ``lane3_rst_n``         4      65.868 to 67.404     73.452 to 75.276
-``core_clk``                               1      67.884               75.900
-``scan_clk``                               1      68.364               76.476
-``scan_mode``                              1      68.892               77.100
-``scan_en``                                1      69.372               77.724
-``scan_in``                                16/18  69.900 to 77.388     78.300 to 88.668
-``scan_out``                               16/18  77.916 to 85.404     89.292 to 99.660
-=========================================  =====  ===================  ===================
+==================================  =====  ================  ===================
+pins                                count  ``fuling_frm``    ``fuling_frm_400g``
+==================================  =====  ================  ===================
+``cfg_req_data[31:0]``              32     31.308 to 45.276  31.404 to 48.492
+``cfg_req_ready``                   1      45.756            49.020
+``cfg_req_valid``                   1      46.188            49.596
+``cfg_rsp_data[31:0]``              32     46.668 to 60.636  50.124 to 67.260
+``cfg_rsp_ready``                   1      61.068            67.788
+``cfg_rsp_valid``                   1      61.500            68.364
+``core_rst_n``                      1      61.980            68.892
+``lane0_rst_n`` to ``lane3_rst_n``  4      62.412 to 63.756  69.468 to 71.100
+``core_clk``                        1      64.236            71.676
+``scan_clk``                        1      64.668            72.204
+``scan_mode``                       1      65.148            72.780
+``scan_en``                         1      65.580            73.308
+``scan_in``                         16/18  66.012 to 72.780  73.884 to 83.244
+``scan_out``                        16/18  73.260 to 79.980  83.820 to 93.180
+==================================  =====  ================  ===================
 
-The west pins stand at a pitch of 0.480 to 0.528 um in the default build and 0.576 to
-0.624 um in the 400G build, between the lane-buffer row and the frame-buffer row.
+The west pins stand at a pitch of 0.432 to 0.480 um in the default build and 0.528 to
+0.576 um in the 400G build, between the lane-buffer row and the frame-buffer row.
 
 North edge, from west to east:
 
-=========================================  =====  ===================  ===================
-pins                                       count  ``fuling_frm``       ``fuling_frm_400g``
-=========================================  =====  ===================  ===================
-``fec_data[479:0]``                        480    95.772 to 232.956    95.724 to 203.436
-``fec_valid``                              1      233.244              203.676
-``fec_req``                                1      233.532              203.916
-=========================================  =====  ===================  ===================
+===================  =====  =================  ===================
+pins                 count  ``fuling_frm``     ``fuling_frm_400g``
+===================  =====  =================  ===================
+``fec_data[479:0]``  480    95.772 to 222.204  95.724 to 190.572
+``fec_valid``        1      222.444            190.764
+``fec_req``          1      222.732            190.956
+===================  =====  =================  ===================
 
 The FEC pins fill the gap between the frame buffers at the two ends of the north edge. In the
 400G build that gap is centred on the die. In the default build the east end holds one frame
@@ -158,36 +171,36 @@ specification's "centred".
 South edge, from west to east. Each lane's pins span the channel between its two lane-buffer
 macros, with ``rxclkN`` between data bits 63 and 64:
 
-=========================================  =====  ===================  ===================
-pins                                       count  ``fuling_frm``       ``fuling_frm_400g``
-=========================================  =====  ===================  ===================
-``lane0_data[63:0]``                       64     12.684 to 34.908     12.732 to 38.412
-``rxclk0``                                 1      35.292               38.796
-``lane0_data[127:64]``                     64     35.628 to 57.852     39.228 to 64.908
-``lane0_valid``                            1      58.188               65.292
-``lane1_data[63:0]``                       64     79.404 to 101.628    86.556 to 112.236
-``rxclk1``                                 1      101.964              112.668
-``lane1_data[127:64]``                     64     102.300 to 124.524   113.052 to 138.780
-``lane1_valid``                            1      124.908              139.164
-``lane2_data[63:0]``                       64     146.076 to 168.300   160.428 to 186.108
-``rxclk2``                                 1      168.636              186.492
-``lane2_data[127:64]``                     64     169.020 to 191.244   186.924 to 212.556
-``lane2_valid``                            1      191.580              212.988
-``lane3_data[63:0]``                       64     212.748 to 234.972   234.252 to 259.932
-``rxclk3``                                 1      235.356              260.364
-``lane3_data[127:64]``                     64     235.692 to 257.916   260.748 to 286.428
-``lane3_valid``                            1      258.252              286.860
-=========================================  =====  ===================  ===================
+======================  =====  ==================  ===================
+pins                    count  ``fuling_frm``      ``fuling_frm_400g``
+======================  =====  ==================  ===================
+``lane0_data[63:0]``    64     12.684 to 33.612    12.732 to 36.828
+``rxclk0``              1      33.948              37.212
+``lane0_data[127:64]``  64     34.284 to 55.164    37.596 to 61.692
+``lane0_valid``         1      55.500              62.076
+``lane1_data[63:0]``    64     76.668 to 97.596    83.292 to 107.436
+``rxclk1``              1      97.932              107.820
+``lane1_data[127:64]``  64     98.268 to 119.148   108.204 to 132.300
+``lane1_valid``         1      119.484             132.684
+``lane2_data[63:0]``    64     140.652 to 161.580  153.900 to 178.044
+``rxclk2``              1      161.916             178.428
+``lane2_data[127:64]``  64     162.252 to 183.132  178.812 to 202.908
+``lane2_valid``         1      183.468             203.292
+``lane3_data[63:0]``    64     204.636 to 225.564  224.508 to 248.652
+``rxclk3``              1      225.900             249.036
+``lane3_data[127:64]``  64     226.236 to 247.164  249.420 to 273.516
+``lane3_valid``         1      247.500             273.900
+======================  =====  ==================  ===================
 
 The supply pins are vertical M7 straps over the whole core height, on which the parent's grid
 lands. Each net has one strap every 5.4 um, and the VDD and VSS straps alternate:
 
-=========  =========================================  =========================================
-net        ``fuling_frm``                             ``fuling_frm_400g``
-=========  =========================================  =========================================
-VDD        49 straps, x = 6.860 to 266.060            54 straps, x = 6.860 to 293.060
-VSS        50 straps, x = 4.160 to 268.760            55 straps, x = 4.160 to 295.760
-=========  =========================================  =========================================
+===  ===============================  ===============================
+net  ``fuling_frm``                   ``fuling_frm_400g``
+===  ===============================  ===============================
+VDD  47 straps, x = 6.860 to 255.260  52 straps, x = 6.860 to 282.260
+VSS  48 straps, x = 4.160 to 257.960  52 straps, x = 4.160 to 279.560
+===  ===============================  ===============================
 
 Every input is timed as driven by a ``BUFx2_ASAP7_75t_R`` and every output as loaded with
 4 fF.
@@ -204,13 +217,13 @@ reset.
 The encoder must stay between a ceiling and a floor that depend on the active modulation
 (interface specification, Request contract):
 
-==========  ==============================  ===============================
-modulation  ceiling                         floor
-==========  ==============================  ===============================
-400G        a request in every cycle        830 in any 1,000 cycles
-300G        at most 3 in any 4 cycles       620 in any 1,000 cycles
-200G        at most 1 in any 2 cycles       420 in any 1,000 cycles
-==========  ==============================  ===============================
+==========  =========================  =======================
+modulation  ceiling                    floor
+==========  =========================  =======================
+400G        a request in every cycle   830 in any 1,000 cycles
+300G        at most 3 in any 4 cycles  620 in any 1,000 cycles
+200G        at most 1 in any 2 cycles  420 in any 1,000 cycles
+==========  =========================  =======================
 
 400G is available in ``fuling_frm_400g`` only. A request above the ceiling is still answered
 after 7 cycles, but with undefined data, and it sets STICKY[0]. The streams then stay
@@ -269,7 +282,7 @@ The block has five active-low resets on the west edge, ``core_rst_n`` and ``lane
 ``lane3_rst_n``. They are independent and may be asserted and released in any order. Each
 enters only its own reset synchronizer, and is timed with a 600 ps maximum delay
 and no hold check, so they can come from any clock domain of the parent. Sign-off's recovery
-checks pass with at least +278.8 ps (default) and +250.2 ps (400G) at SS.
+checks pass with at least +186.1 ps (default, run 22) and +356.9 ps (400G, run 21) at SS.
 
 ``core_rst_n`` passes a two-stage synchronizer on ``core_clk`` that synchronizes both assertion
 and release, because its output also gates ``cfg_req_ready``, ``cfg_rsp_valid`` and
@@ -303,17 +316,71 @@ Bringing the block up, or back after any reset, runs as follows:
 The order in which the lanes come up does not matter, because the core discards lane words
 until all four have locked and deskewed.
 
+Clock gates
+===========
+
+From release 1.1 most core registers that load only now and then are clocked through a gate.
+Synthesis turns the shared enable of each such bank of 8 or more flops into an integrated
+clock gate (``ICGx4_ASAP7_75t_R``, named ``clockgate$_N`` in the netlist) that drives at most
+24 flops. A bank is clocked only in the cycles in which it loads, and otherwise it holds its
+value with no clock at all. The interleaver's own instance gates of release 1.0
+(``frm_clock_gate``, for instance 2 and, in the 400G build, instance 3) are unchanged, and
+the inferred gates of those instances sit below them. The lane domains have no gates, since
+their registers load in nearly every lane cycle. The gates are inside the block, and nothing
+at the ports shows them. The rules by which a bank gets a gate are in the Fuling-FRM plan,
+section Clock gating.
+
+================================================  ==============  ===================
+inferred gates (flops behind them)                ``fuling_frm``  ``fuling_frm_400g``
+================================================  ==============  ===================
+assemblers (payload queue, frame words)           294 (6,213)     392 (8,284)
+gearboxes (window)                                136 (3,120)     182 (4,160)
+configuration registers                           24 (406)        24 (406)
+distributor, deskew, slot remover, frame buffers  12 (138)        13 (154)
+total                                             466 (9,877)     611 (13,004)
+================================================  ==============  ===================
+
+Each gate is counted with the unit of its first flop, as listed gate by gate with Clock gate
+enable share of fuling_frm and of fuling_frm_400g. The final layouts have the same gates, each
+on as many flops.
+
+Every gate is placed beside its bank. The distance from a gate to the middle of its flops is
+1.4 um at the median in both builds, and 90% of the gates lie within 2.4 um (default) and
+2.3 um (400G). The few far ones serve spread banks of the configuration unit, at most 52.1 um
+(default) and 49.2 um (400G) away (``make gate-placement`` on the final database of run 22
+and run 21).
+
+The integration must take four things into account:
+
+* The gates open in shift only through their test enable, which every gate, inferred or
+  instance gate, takes from ``scan_en``. ``scan_mode`` alone does not open them, so
+  ``scan_en`` must be 1 in every shift cycle (Scan). With ``scan_en`` at 0, as in capture
+  and in the functional mode, each gate follows its own enable.
+* A gate opens in a reset only where its bank has a reset. The gate of a bank with a
+  synchronous reset opens on the bank's enable or on its reset term, so a core reset or a
+  datapath restart loads every reset value as in release 1.0, as long as ``core_clk`` runs.
+  Banks without a reset (the payload queue words and the gearbox window words) stay closed
+  and keep their old contents until they are written, since those values are not used
+  before that (Fuling-FRM plan, Clock gating).
+* The power follows the traffic, because an idle bank is not clocked (Power and IR drop).
+* The gates and the small trees below them are part of the ``core_clk`` tree. The core tree
+  figures under Clocks include the gated branches, and the port registers' mean arrival, to
+  which the parent balances, is measured on the same tree. A gate's clock pin sees the clock
+  two to four buffer stages (about 60 ps at SS) ahead of its bank (Fuling-FRM plan, Clock
+  gating), and sign-off times every gate's enable against that clock pin, at setup and hold,
+  at SS and FF and in both modes.
+
 Scan
 ====
 
 Every flop but the 18 of the reset synchronizers is a scan flop. Each lane has one chain on its
 own clock, and the core has the rest. No chain crosses a clock domain, so there are no lockup
 latches. The chain lengths were counted by the chain check (``make check-floorplan``) and
-confirmed by the scan shift simulation, which shifted a pattern through every chain of each
-build's final netlist (``make check-scan-sim``).
+confirmed by the scan shift simulation, which shifted a pattern through every chain of the
+final netlist of each build's layout, run 22 and run 21 (``make check-scan-sim``).
 
 ==================  ==================================  ==================================
-                    ``fuling_frm`` (run 8)              ``fuling_frm_400g`` (run 13)
+                    ``fuling_frm`` (run 22)             ``fuling_frm_400g`` (run 21)
 ==================  ==================================  ==================================
 lane chains 0 to 3  724 flops each, one per lane clock  724 flops each, one per lane clock
 core chains         12 (chains 4 to 15), 1,351 or       14 (chains 4 to 17), 1,458 or
@@ -324,9 +391,11 @@ load at 100 MHz     1,352 shifts, 13.52 us              1,459 shifts, 14.59 us
 
 For shift, set ``scan_mode`` = 1 and ``scan_en`` = 1 and clock ``scan_clk`` at 10 ns.
 ``scan_mode`` selects ``scan_clk`` at all five clock muxes, and ``scan_en`` selects each flop's
-scan input and opens every clock gate through its test enable. Hold the resets inactive during
-shift, since the synchronizers are not scanned, and leave the functional inputs alone, since
-the tester neither drives nor strobes them. ``scan_out`` carries data only in shift mode.
+scan input and opens every clock gate through its test enable. Keep ``scan_en`` at 1 for every
+shift edge. The gates open only through it, so a gated bank whose own enable is off would miss
+the edge and break its chain. Hold the resets inactive during shift, since the synchronizers
+are not scanned, and leave the functional inputs alone, since the tester neither drives nor
+strobes them. ``scan_out`` carries data only in shift mode.
 
 The chains invert. ASAP7's ``SDFHx1`` has only a QN output, and each flop's scan input is fed
 from its predecessor's QN, so every stage inverts the bit once. The registers keep the polarity
@@ -344,42 +413,55 @@ in each chain is the netlist's own, from ``scan_in`` through the SI pins.
 
 In shift every port has a budget of 0 to 3,000 ps on its domain's shift clock, counted as in
 the functional mode from the clock's mean arrival at the port registers. Because ``scan_clk``
-crosses the die from the west edge to each mux, that arrival at SS is 358.5 ps for the core
-and 220.8 to 371.3 ps for the lanes in the default build, and 376.4 ps and 242.5 to 431.2 ps in
-the 400G build (whole sign-off runs, mode ``shift``). In the functional mode ``scan_in`` and
-``scan_out`` are timed on their chain's clock against budgets of 0 to 200 ps, so a parent that
-reuses these pins must keep to them.
+crosses the die from the west edge to each mux, that arrival at SS is 404.7 ps for the core
+and 270.5 to 441.1 ps for the lanes in the default build, and 370.1 ps and 234.8 to 467.7 ps
+in the 400G build (whole sign-off runs, mode ``shift``). In the functional mode
+``scan_in`` and ``scan_out`` are timed on their chain's clock against budgets of 0 to 200 ps,
+so a parent that reuses these pins must keep to them.
 
 Power and IR drop
 =================
 
-Functional power comes from each build's whole sign-off run on the testbench's workload run
-(every slot of the largest modulation, requests at the ceiling), at TT. The activity comes from
-a simulation without cell delays, so glitch power is left out. The static drop is sign-off's,
-with ideal supplies at the M7 straps and 3% (21 mV at 0.7 V) allowed per rail.
+Functional power comes from each build's whole sign-off run (run 22 and run 21), on the
+testbench's workload run (every slot of the largest modulation, requests at the ceiling), at
+TT. The activity comes from a simulation without cell delays, so glitch power is left out.
+The static drop is sign-off's, with ideal supplies at the M7 straps and 3% (21 mV at 0.7 V)
+allowed per rail.
 
-=================================  ===========================  ===========================
-figure                             ``fuling_frm`` (run 8)       ``fuling_frm_400g`` (run 13)
-=================================  ===========================  ===========================
-workload                           300G                         400G
-power, func, TT                    122.6 mW                     140.0 mW
-of which the SRAM macros           72.9 mW                      79.1 mW
-static drop, VDD                   2.19% (15.3 mV)              1.86% (13.0 mV)
-static drop, VSS                   2.09% (14.6 mV)              2.10% (14.7 mV)
-power, shift, TT (our estimate)    10.5 mW                      12.4 mW
-=================================  ===========================  ===========================
+===============================  ===============  ===================
+figure                           ``fuling_frm``   ``fuling_frm_400g``
+===============================  ===============  ===================
+workload                         300G             400G
+power, func, TT                  108.5 mW         121.7 mW
+of which the SRAM macros         72.9 mW          79.0 mW
+static drop, VDD                 1.91% (13.4 mV)  2.38% (16.7 mV)
+static drop, VSS                 2.52% (17.6 mV)  2.10% (14.7 mV)
+power, shift, TT (our estimate)  15.4 mW          17.7 mW
+===============================  ===============  ===================
+
+The functional power now depends on the traffic. A gated bank is clocked only in the cycles in
+which it loads, so the block draws less with fewer equipped slots, at a lower modulation or
+with fewer requests, and more as the traffic rises again. The workload run is the busiest case
+of the testbench, and its figure is the one to plan the supply for. On that run the registers
+receive 54% (default) and 50% (400G) of the clock edges, and in the 200G run 45% and 37%
+(Clock gate enable share of fuling_frm and of fuling_frm_400g). Release 1.0, which clocked
+every register in every cycle, drew 122.6 mW and 140.0 mW on the same run.
 
 Sign-off measures power in the functional mode only, so the shift figures are our estimate,
-made for these notes with OpenSTA's ``report_power`` on each build's final netlist and the TT
-parasitics of its sign-off run, under the project's shift constraints. We assumed that
-``scan_clk`` runs at 100 MHz through all five trees, that the output of every scan flop and
-every SRAM macro changes in half the shift cycles (random fill), that ``scan_in`` does the
-same, and that the functional inputs and the reset synchronizers stand still. The timer spreads
-that activity through the logic without vectors. With no data activity at all, the clocks,
-leakage and the macros' clock power alone come to 4.5 mW (default) and 4.9 mW (400G), so the
-estimate scales roughly linearly between the two with the fill's toggle rate. Of the 10.5 mW
-and 12.4 mW, 3.4 mW and 3.6 mW are the macros as their Liberty views state them. The shift
-drop was not analysed.
+made for these notes with OpenSTA's ``report_power`` on each build's final netlist (run 22 and
+run 21) and the TT parasitics of its sign-off run, under the project's shift constraints. We
+assumed that ``scan_clk`` runs at 100 MHz through all five trees, that the output of every scan
+flop and every SRAM macro changes in half the shift cycles (random fill), that ``scan_in`` does
+the same, and that the functional inputs and the reset synchronizers stand still. In shift
+every clock gate is open through its test enable, so the gated banks are clocked in every shift
+cycle. The timer does not carry the mode's constant inputs into its activities, so we gave
+every driver that the shift constraints hold constant (``scan_mode``, ``scan_en``, the clock
+mux selects, the released resets) its value with no toggles, and every gate's output the full
+rate of ``scan_clk``. The timer spreads the remaining activity through the logic without
+vectors. With no data activity at all, the clocks, leakage and the macros' clock power alone
+come to 10.3 mW (default) and 11.6 mW (400G), so the estimate scales roughly linearly between
+the two with the fill's toggle rate. Of the 15.4 mW and 17.7 mW, 6.7 mW and 7.1 mW are the
+macros as their Liberty views state them. The shift drop was not analysed.
 
 Estimates on the SRAM views
 ===========================

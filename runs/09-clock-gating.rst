@@ -1,7 +1,7 @@
 Clock gating
 ============
 
-Runs 14 to 21 laid out both builds with the clock gates that synthesis now infers from the
+Runs 14 to 22 laid out both builds with the clock gates that synthesis now infers from the
 register enables (plan, Clock gating). The RTL is the frozen one, and the testbench and model
 are those of release 1.0. Release 1.0 spent 49.7 mW (``fuling_frm``) and 61.0 mW
 (``fuling_frm_400g``) outside the macros on the workload run at TT, and 22.9 and 28.1 mW of
@@ -83,4 +83,27 @@ hold at FF, sign-off (ps)              --            --            +7.4         
 =====================================  ============  ============  ============  ============
 
 Run 21 routed with no router violation in both builds, 297 and 100 overflowed gcell edges
-with no edge short of tracks. Its figures at sign-off are in "Release 1.1".
+with no edge short of tracks.
+
+Scan enable slew
+----------------
+
+The whole sign-off run of run 21 passed every check of ``fuling_frm_400g``, but failed
+``electrical`` on the default build:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 841 s
+         fail slew/func/SS: 30 pins over; worst u_config.cfg_rsp_data[31]$_DFFE_PP_/SE
+         0.3758 ns (at most 0.32)
+
+Both modes hold ``scan_en`` by case analysis, and the repairs leave the net of a port under
+case analysis alone, so its tree was a set of chains of BUFx3 and BUFx2 cells with 15 to 21
+scan enable pins each, which the estimates saw well inside the limit. A slew margin of 20 and
+then 45% in the repair after global routing changed nothing (345 and 380 ps), and a repair of
+that tree before global routing found two violations only. Run 22, of the default build
+alone, makes every buffer of the scan enable tree that drives less than a BUFx6f one (1,173
+of them) before global routing, and holds the tree's nets, so that the repairs after global
+routing hang no new chain of small buffers on them. Read with the flow's parasitics no pin
+of the block exceeds its slew limit, and the core tree stays at 306.0 to 335.4 ps. The
+four-instance build keeps run 21.

@@ -7,23 +7,33 @@ wires) unless the run was signed off, where the sign-off figures are given. Over
 global routing left over the adjusted capacity, DRC what the router reported, area the cell
 area without macros.
 
-===  ==========  =========  ============  ========  ====  ========  ==========================  ====  ==========
-run  instances   RTL        stage         WNS (ps)  TNS   hold ps   overflow                    DRC   cells um2
-===  ==========  =========  ============  ========  ====  ========  ==========================  ====  ==========
-1    4           03672c0    placement     +14.8     0     -5 (1)    not routed                  --    22,663 (2)
-2    4           03672c0    clock tree    --        --    --        not routed                  --    --
-3    4           03672c0    GDS           +62.0     0     +9.4      53 edges, 1 track, free     0     23,906 (2)
-4    4           ec11854    GDS, ECO      +53.9     0     +15.3     --                          0     23,906 (2)
-5    3           ec11854    sign-off      +76.2     0     +9.6      49 edges, 1 track, free     48    19,593 (2)
-6    3           ec11854    GDS           +80.8     0     --        58 edges, 1 track, free     0     19,590 (2)
-7    3           f54b790    sign-off      +86.9     0     +9.6      103 edges, 1 track, free    0     12,958
-8    3           f54b790    sign-off      +80.6     0     +10.0     111 edges, 1 track, free    0     12,983
-9    4           ea2a323    GDS           +42.4     0     --        --                          0     --
-10   4           ea2a323    GDS           +60.8     0     --        --                          0     --
-11   4           ea2a323    GDS           +62.2     0     --        --                          0     --
-12   4           ea2a323    GDS           +12.0     0     --        --                          0     --
-13   4           ea2a323    sign-off      +57.9     0     +2.3      45 edges, 1 track, free     0     15,835
-===  ==========  =========  ============  ========  ====  ========  ==========================  ====  ==========
+===  =========  =======  ==========  ========  ===  =======  ========================  ===  ==========
+run  instances  RTL      stage       WNS (ps)  TNS  hold ps  overflow                  DRC  cells um2
+===  =========  =======  ==========  ========  ===  =======  ========================  ===  ==========
+1    4          03672c0  placement   +14.8     0    -5 (1)   not routed                --   22,663 (2)
+2    4          03672c0  clock tree  --        --   --       not routed                --   --
+3    4          03672c0  GDS         +62.0     0    +9.4     53 edges, 1 track, free   0    23,906 (2)
+4    4          ec11854  GDS, ECO    +53.9     0    +15.3    --                        0    23,906 (2)
+5    3          ec11854  sign-off    +76.2     0    +9.6     49 edges, 1 track, free   48   19,593 (2)
+6    3          ec11854  GDS         +80.8     0    --       58 edges, 1 track, free   0    19,590 (2)
+7    3          f54b790  sign-off    +86.9     0    +9.6     103 edges, 1 track, free  0    12,958
+8    3          f54b790  sign-off    +80.6     0    +10.0    111 edges, 1 track, free  0    12,983
+9    4          ea2a323  GDS         +42.4     0    --       --                        0    --
+10   4          ea2a323  GDS         +60.8     0    --       --                        0    --
+11   4          ea2a323  GDS         +62.2     0    --       --                        0    --
+12   4          ea2a323  GDS         +12.0     0    --       --                        0    --
+13   4          ea2a323  sign-off    +57.9     0    +2.3     45 edges, 1 track, free   0    15,835
+14   3          f54b790  GDS         +47.3     0    --       --                        0    --
+15   4          f54b790  GDS         --        --   --       --                        0    --
+16   3          f54b790  GDS         +84.4     0    --       --                        0    --
+17   3, 4       f54b790  GDS         --        --   --       --                        0    --
+18   3, 4       f54b790  clock tree  --        --   --       not routed                --   --
+19   4          f54b790  clock tree  --        --   --       not routed                --   --
+20   3, 4       f54b790  GDS         +78.8     0    +7.4     --                        0    --
+21   3          f54b790  sign-off    +67.4     0    +12.3    297 edges, free           0    11,971
+21   4          f54b790  sign-off    +60.9     0    +11.8    100 edges, free           0    14,343
+22   3          f54b790  sign-off    +65.2     0    +12.0    264 edges, free           0    12,041
+===  =========  =======  ==========  ========  ===  =======  ========================  ===  ==========
 
 (1) before the clock tree, on macro inputs only. (2) design area with the macros.
 
@@ -34,3 +44,7 @@ arrival", runs 9 to 13 in "Four-instance build", and the release runs, which rep
 and 13 from a clean clone, in "Release runs". Runs 9 to 12 give setup from the
 project's SDC at SS on the flow's extracted parasitics, and run 12 ran on 4 threads. Commit
 ea2a323 only adds the build defines to the top, and leaves the default netlist as it was.
+Runs 14 to 22, release 1.1, are in "Clock gating". They run the gated netlists of the same
+RTL, runs 14 to 20 on 4 to 6 threads. Run 20's figures are those of the default build in sign-off's
+slack check. Run 21 of the default build failed its whole sign-off run on
+the slew of the scan enable tree alone, and run 22 is its repeat with that tree rebuilt.
