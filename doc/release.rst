@@ -1,6 +1,63 @@
 =======================
-Fuling-FRM release 1.0
+Fuling-FRM release 1.1
 =======================
+
+Release 1.1 lowers the power and area of both builds by clock gating, with the RTL, the
+testbench and the reference model of release 1.0 and therefore the same function at every
+port. Synthesis turns the enables of register banks of 8 flops or more into integrated clock
+gates (``ICGx4_ASAP7_75t_R``, at most 24 flops a gate, the lane receivers excepted), the scan
+swap puts every gate's test enable on ``scan_en``, and the trees are built with the gates in
+them (Fuling-FRM plan, Clock gating). Each build takes a new outline from its gated netlist at
+48% and 2:1.
+
+===================  =========  =========  ===========  ===============  ======
+build                instances  line rate  scan chains  die (um)         layout
+===================  =========  =========  ===========  ===============  ======
+``fuling_frm``       3          300G       16           260.28 x 130.14  run 22
+``fuling_frm_400g``  4          400G       18           286.74 x 143.37  run 21
+===================  =========  =========  ===========  ===============  ======
+
+What is closed
+==============
+
+Each build's whole sign-off run with the release bars ends in SIGNOFF PASS in both modes and at
+every corner, with nothing pending, and reproduces the figures in ``runs/signoff.csv``. On the
+same layouts the project's own checks pass: clock tree insertion and skew, Gray pointer bus
+skew and delay, SLVT share, starting utilization, the floorplan and scan targets with each
+build's new outline, the scan shift simulation through every chain and the four-state reset
+simulation. The equivalence check proves the placed netlist of the default build equal to the
+RTL with the gates taken as enables.
+
+=======================================  =======================  ========================
+figure                                   ``fuling_frm``           ``fuling_frm_400g``
+=======================================  =======================  ========================
+power outside the macros, TT (1.0)       35.6 mW (49.7 mW)        42.7 mW (61.0 mW)
+total power on the workload run, TT (e)  108.5 mW (e)             121.7 mW
+setup at SS / hold at FF                 +65.2 ps / +12.0 ps      +60.9 ps / +11.8 ps
+core_clk insertion, SS, nominal          309.2 to 340.8 ps        312.3 to 342.7 ps
+Gray pointer buses, skew / delay         <= 29.3 ps, <= 161.1 ps  <= 62.3 ps / <= 165.8 ps
+static IR drop, VDD / VSS (e)            1.91% / 2.52% (e)        2.38% / 2.10%
+cells after synthesis (1.0)              53,683 (67,767)          63,434 (82,058)
+die area (1.0)                           33,872.8 um2 (36,742.2)  41,109.9 um2 (44,910.0)
+=======================================  =======================  ========================
+
+(e) rests on the SRAMs' typical-only views, so it is an estimate.
+
+Both builds now meet hold at FF by the flow's 10 ps target on every path, where release 1.0 had
++2.3 ps on ``scan_in[0]`` in the four-instance build. The hand-off set of each build (``make
+handoff``), its committed text views and manifest, the table of the requirements and the
+integration notes are renewed for these layouts. The Fuling-FRM integration notes say what the
+chip team must know of the gates: ``scan_en`` must be 1 through every shift, a gate opens in a
+reset only where its bank has a reset, and the block's power now follows its traffic.
+
+What is open
+============
+
+The open items are listed in the README under "Closed and open". The sign-off runs of this
+release were made in the working tree with the layouts' build folder, not from a clean clone.
+
+Release 1.0
+===========
 
 Release 1.0 hands over Fuling-FRM as a production block in two builds of the same RTL. The
 release runs were made at commit 7cbfe19 from a clean clone with an empty build folder
@@ -27,17 +84,17 @@ build's frozen outline, the scan shift simulation through every chain and the fo
 reset simulation. The table of the requirements (tree insertion, Gray buses) is in each
 build's hand-off folder, and every row passes.
 
-========================================  =========================  =========================
-figure                                    ``fuling_frm``             ``fuling_frm_400g``
-========================================  =========================  =========================
-setup at SS / hold at FF                  +80.6 ps / +10.0 ps        +57.9 ps / +2.3 ps
-core_clk insertion, SS, nominal           309.9 to 341.1 ps          316.6 to 345.3 ps
-core_clk mean at the port registers, SS   315.9 ps                   326.8 ps
-Gray pointer buses, skew / delay          <= 41.6 ps / <= 141.2 ps   <= 23.4 ps / <= 136.2 ps
-power on the workload run, TT (e)         122.6 mW                   140.0 mW
-static IR drop, VDD / VSS (e)             2.19% / 2.09%              1.86% / 2.10%
-cells after synthesis                     67,767                     82,058
-========================================  =========================  =========================
+=======================================  ========================  ========================
+figure                                   ``fuling_frm``            ``fuling_frm_400g``
+=======================================  ========================  ========================
+setup at SS / hold at FF                 +80.6 ps / +10.0 ps       +57.9 ps / +2.3 ps
+core_clk insertion, SS, nominal          309.9 to 341.1 ps         316.6 to 345.3 ps
+core_clk mean at the port registers, SS  315.9 ps                  326.8 ps
+Gray pointer buses, skew / delay         <= 41.6 ps / <= 141.2 ps  <= 23.4 ps / <= 136.2 ps
+power on the workload run, TT (e)        122.6 mW                  140.0 mW
+static IR drop, VDD / VSS (e)            2.19% / 2.09%             1.86% / 2.10%
+cells after synthesis                    67,767                    82,058
+=======================================  ========================  ========================
 
 (e) rests on the SRAMs' typical-only views, so it is an estimate.
 
