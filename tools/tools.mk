@@ -20,3 +20,10 @@ TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version
 define check_constraints
 	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1)
 endef
+
+# Synthesis of a patched copy of the sources, run inside the copy
+define synthesize_copy
+	mkdir -p $(2)
+	cd $(1) && $(SYNTH_TOOL) --run-record $(2)/run.json tools/synth.tcl $(2) $(RTL_DEFINES) \
+		> $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+endef
