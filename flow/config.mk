@@ -56,6 +56,8 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(wildcard $(FLOW_SCRIPTS)/scan_stitch.tcl)
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placed.tcl
+# Spare clusters at most this far apart (um), in each direction
+export SPARE_PITCH = 30
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 
 # Timing repair, at both corners

@@ -1,5 +1,9 @@
 # After global placement
 
+# Spare cells and the scan enable tree
+source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+
 # Views for the early sign-off run and the equivalence check
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def
 write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $::env(RESULTS_DIR)/3_3_place_gp.v

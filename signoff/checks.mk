@@ -137,8 +137,10 @@ check-selftest: $(CHECKS_OUT)/models/cells.v
 	  $(CHECK_OPENROAD) signoff/checks/slvt.tcl,$(SELFTEST_OUT)/slvt.log,SLVT share 75.0%.*FAIL)
 	$(call expect_failure,utilization,$(call utilization_inputs,tests/cases/floorplan/netlist.v,tests/cases/floorplan/placed.def,$(SELFTEST_OUT)/utilization.rpt) \
 	  $(CHECK_OPENROAD) signoff/checks/utilization.tcl,$(SELFTEST_OUT)/utilization.log,utilization .*19.6%.*FAIL)
+	$(call expect_failure,spares,$(call utilization_inputs,tests/cases/floorplan/netlist.v,tests/cases/floorplan/spares.def,$(SELFTEST_OUT)/spares.rpt) \
+	  $(CHECK_OPENROAD) signoff/checks/utilization.tcl,$(SELFTEST_OUT)/spares.log,spares .* of the cells, at most 1%: FAIL)
 	$(call expect_failure,floorplan,$(call floorplan_inputs,tests/cases/floorplan/placed.def,tests/cases/floorplan/settings.mk,$(SELFTEST_OUT)/floorplan.rpt) \
-	  $(CHECK_OPENROAD) signoff/checks/floorplan.tcl,$(SELFTEST_OUT)/floorplan.log,floorplan: 6 failed)
+	  $(CHECK_OPENROAD) signoff/checks/floorplan.tcl,$(SELFTEST_OUT)/floorplan.log,floorplan: 7 failed)
 	$(call expect_failure,chains,$(call chains_inputs,tests/cases/chains/placed.def,tests/cases/chains/constraints.sdc,$(SELFTEST_OUT)/chains.rpt) \
 	  $(CHECK_OPENROAD) signoff/checks/chains.tcl,$(SELFTEST_OUT)/chains.log,chains: 4 failed)
 	$(call expect_failure,scan-listing,tclsh signoff/checks/scan_chains.tcl tests/cases/scan_listing/scan_chains.txt $(SELFTEST_OUT)/listing.svh,$(SELFTEST_OUT)/scan-listing.log,cannot read)

@@ -115,9 +115,12 @@ proc result {passed item detail} {
 set scan_flops [dict create]
 set plain {}
 set synchronizers 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match "SDF*" $master]} {
+  if {[string match "SDF*" $master] && [string match "spare_*" [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match "SDF*" $master]} {
     dict set scan_flops [$inst getName] $inst
   } elseif {[regexp {^DFF} $master]} {
     if {[string match "*reset_sync*" [$inst getName]]} {
@@ -131,7 +134,7 @@ if {[dict size $scan_flops] == 0} {
   error "chains: no scan flop in $::env(DEF)"
 }
 result [expr {[llength $plain] == 0}] "scan flops" \
-  "[dict size $scan_flops] scan flops, $synchronizers reset synchronizer flops, [llength $plain] other plain flops[expr {[llength $plain] ? ": [join [lrange $plain 0 4] {, }]" : ""}]"
+  "[dict size $scan_flops] scan flops, $synchronizers reset synchronizer flops, $spare_flops spare flops off the chains, [llength $plain] other plain flops[expr {[llength $plain] ? ": [join [lrange $plain 0 4] {, }]" : ""}]"
 
 set enable_problems {}
 dict for {name inst} $scan_flops {

@@ -381,6 +381,64 @@ foreach file $::env(FLOW_CONFIG) {
   }
   close $channel
 }
+# Spare clusters
+# Each holds two scan flops at least, every spare input is tied and every
+# output open, no spare lies in a macro halo, and the grid pitch is at most
+# 30 um.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lassign [box_um [$inst getBBox] $microns] x0 y0 x1 y1
+    lappend macro_boxes [list [expr {$x0 - 0.54}] [expr {$y0 - 0.54}] [expr {$x1 + 0.54}] [expr {$y1 + 0.54}]]
+  }
+}
+set clusters [dict create]
+set spare_problems {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([0-9]+)_([0-9]+)_} [$inst getName] -> column row]} continue
+  dict lappend clusters "$column,$row" $inst
+  set box [box_um [$inst getBBox] $microns]
+  foreach macro_box $macro_boxes {
+    if {[overlaps $box $macro_box]} {
+      lappend spare_problems "[$inst getName] in a macro halo"
+    }
+  }
+  if {[string match TIE* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} {
+        lappend spare_problems "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+      }
+      continue
+    }
+    set tied 0
+    if {$net ne "NULL"} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+    }
+    if {!$tied} {
+      lappend spare_problems "[$inst getName]/[[$iterm getMTerm] getName] is not tied"
+    }
+  }
+}
+dict for {cluster members} $clusters {
+  set flops [llength [lsearch -all -glob [lmap inst $members {[$inst getMaster] getName}] SDFH*]]
+  if {$flops < 2} {
+    lappend spare_problems "cluster $cluster has $flops scan flops"
+  }
+}
+set spare_pitch [expr {[dict exists $settings SPARE_PITCH] ? [dict get $settings SPARE_PITCH] : "unset"}]
+if {![string is double -strict $spare_pitch] || $spare_pitch > 30} {
+  lappend spare_problems "SPARE_PITCH is $spare_pitch, at most 30 wanted"
+}
+result [expr {[dict size $clusters] > 0 && [llength $spare_problems] == 0}] spares \
+  "[dict size $clusters] clusters, pitch $spare_pitch um[expr {[llength $spare_problems] ? ", [lindex $spare_problems 0] and [expr {[llength $spare_problems] - 1}] more" : ""}]"
+
 foreach {key wanted} {MIN_ROUTING_LAYER {M1 M2} MAX_ROUTING_LAYER {M7}} {
   if {![dict exists $settings $key]} {
     result 0 "settings" "$key is not set"

@@ -1,4 +1,4 @@
-# Starting utilization: synthesized cells and macros over the core
+# Starting utilization: synthesized cells, spares and macros over the core
 
 foreach name {LEF NETLIST TOP DEF REPORT} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
@@ -46,6 +46,16 @@ if {$chip eq "NULL"} {
   error "utilization: cannot read $::env(DEF)"
 }
 set core [[$chip getBlock] getCoreArea]
+
+# Spare cells join the netlist after global placement
+set spare_area 0.0
+set spares 0
+foreach inst [[$chip getBlock] getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $microns / $microns}]
+  incr spares
+}
 set layout_microns [expr {double([[$chip getBlock] getDefUnits])}]
 set core_area [expr {double([$core dx]) * [$core dy] / $layout_microns / $layout_microns}]
 if {$core_area <= 0} {
@@ -56,13 +66,19 @@ if {$core_area <= 0} {
 # frozen while later netlists move the cell area a little.
 set target 48.0
 set tolerance 1.0
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set passed [expr {abs($utilization - $target) <= $tolerance}]
+set utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]
+set utilization_passed [expr {abs($utilization - $target) <= $tolerance}]
+
+# Spares take at most 1% of the synthesized cell area
+set spare_share [expr {100.0 * $spare_area / $cell_area}]
+set spare_passed [expr {$spare_share <= 1.0}]
+set passed [expr {$utilization_passed && $spare_passed}]
 set lines [list \
   [format "cells        %9.1f um2 (%d)" $cell_area $cells] \
+  [format "spares       %9.1f um2 (%d), %.2f%% of the cells, at most 1%%: %s" $spare_area $spares $spare_share [expr {$spare_passed ? "pass" : "FAIL"}]] \
   [format "macros       %9.1f um2" $macro_area] \
   [format "core         %9.1f um2" $core_area] \
-  [format "utilization  %9.1f%%, target %.0f%% within %.0f point: %s" $utilization $target $tolerance [expr {$passed ? "pass" : "FAIL"}]]]
+  [format "utilization  %9.1f%%, target %.0f%% within %.0f point: %s" $utilization $target $tolerance [expr {$utilization_passed ? "pass" : "FAIL"}]]]
 
 set report [open $::env(REPORT) w]
 puts $report [join $lines \n]
