@@ -12,8 +12,7 @@ INSTANCES := 3
 RTL_DEFINES :=
 SYNTH_DIR := build/synth/instances-3
 FLOW_BASE := build/flow
-# Its scan_en tree is repaired before global routing (flow/route_pre.tcl).
-BUILD_SETTINGS := REPAIR_SCAN_ENABLE=1
+BUILD_SETTINGS :=
 else ifeq ($(BUILD),fuling_frm_400g)
 INSTANCES := 4
 RTL_DEFINES := FRM_INSTANCES=4 FRM_SCAN_CHAINS=18
@@ -32,7 +31,7 @@ STAMPS := $(FLOW_DIR)/stamps
 include tools/tools.mk
 include tools/equiv.mk
 
-.PHONY: all synth floorplan place cts route final gds views ci-flow eco clean-flow equiv ci ci-function ci-function-400g ci-layout signoff FORCE
+.PHONY: all synth floorplan place cts route final gds views ci-flow eco clean-flow equiv ci ci-function ci-function-400g ci-function-eco ci-function-eco-400g ci-layout signoff FORCE
 all: gds views
 
 # Content stamps
@@ -49,7 +48,7 @@ RTL_SOURCES = rtl/files.f $(shell sed -e 's:#.*::' -e 's://.*::' rtl/files.f 2>/
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS = flow/config.mk $(addprefix flow/,outline.tcl floorplan.tcl macros.tcl tapcell.tcl pdn.tcl layers.tcl parasitics.tcl) \
 	$(wildcard flow/scan_swap.tcl)
-PLACE_SCRIPTS = flow/config.mk $(addprefix flow/,pins.tcl placed.tcl place_report.tcl) $(wildcard flow/scan_stitch.tcl)
+PLACE_SCRIPTS = flow/config.mk $(addprefix flow/,pins.tcl placed.tcl spares.tcl scan_enable_tree.tcl place_report.tcl) $(wildcard flow/scan_stitch.tcl)
 CTS_SCRIPTS = flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_SCRIPTS = flow/config.mk flow/route_pre.tcl
 SETTINGS = $(BUILD_SETTINGS) $(FLOW_SETTINGS) THREADS=$(THREADS)
@@ -161,6 +160,8 @@ include signoff/report/report.mk
 include signoff/report/drc.mk
 include signoff/report/enable_share.mk
 include handoff/handoff.mk
+include eco/eco.mk
+include eco/bench.mk
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(RESULTS)/3_3_place_gp.v
@@ -174,13 +175,23 @@ $(RESULTS)/3_3_place_gp.v:
 CI_OUT := build/ci
 ci:
 	$(MAKE) -j3 ci-function ci-function-400g ci-layout
-	$(MAKE) check-selftest report-selftest drc-selftest check-selftest-handoff
+	$(MAKE) eco-source
+	$(MAKE) -j2 ci-function-eco ci-function-eco-400g
+	$(MAKE) check-selftest report-selftest drc-selftest check-selftest-handoff eco-bench-base
+	$(MAKE) -f tests/cell_models.mk cell-model-case cell-model-case-selftest
 
 ci-function:
 	signoff run signoff/fuling_frm.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 ci-function-400g:
 	signoff run signoff/fuling_frm_400g.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function-400g
+
+# The metal revision's bench and model, on the patched copy
+ci-function-eco:
+	signoff run signoff/fuling_frm_eco.toml --only lock,design,bench --out $(CI_OUT)/function-eco
+
+ci-function-eco-400g:
+	signoff run signoff/fuling_frm_400g_eco.toml --only lock,design,bench --out $(CI_OUT)/function-eco-400g
 
 ci-layout:
 	$(MAKE) ci-flow

@@ -595,6 +595,12 @@ Registers
 All registers are 32 bits and reset with ``core_rst_n``. A datapath restart
 leaves them unchanged. Bits not listed read 0.
 
+Two revisions share one set of base layers. The metal revision of release 1.2
+reads ID 0x46524D02 and adds STICKY[12], the configuration error flag. The
+base layers alone (releases 1.0 and 1.1, and the 1.2 base) read ID 0x46524D01,
+and STICKY[12] reads 0 there. The revision is the low byte of ID, and each
+metal revision raises it. Nothing else differs between the two.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 16 7 20 49
@@ -607,8 +613,8 @@ leaves them unchanged. Bits not listed read 0.
    * - 0x000
      - ID
      - RO
-     - 0x46524D01
-     -
+     - 0x46524D02 (0x46524D01 in the base layers)
+     - [7:0] revision
    * - 0x004
      - INFO
      - RO
@@ -656,7 +662,8 @@ leaves them unchanged. Bits not listed read 0.
      - RW1C
      - 0
      - [0] underrun, [1] deskew error, [7:4] slip on lane 0..3,
-       [11:8] marker loss on lane 0..3
+       [11:8] marker loss on lane 0..3, [12] configuration error (metal
+       revision only)
    * - 0x050 + 4i
      - SLIP_COUNT_i
      - RO
@@ -677,6 +684,13 @@ leaves them unchanged. Bits not listed read 0.
      - WO
      -
      - [0] write 1 to clear every counter. Reads 0.
+
+STICKY[12] is set by every request that gets a non-zero status (unknown
+address, reserved opcode, read-only register written). It is set at the edge
+after the response's word 0 is first offered, so it reads 1 to the next
+request. Like the other STICKY bits it is cleared by a write of 1, is 0 after
+``core_rst_n`` and keeps its value across a datapath restart. A request that
+gets status 0 never sets it, and a write to STICKY itself always gets status 0.
 
 The reset values equip every slot of the largest modulation, the 60 slots of
 logical lanes 0 to 2 with three instances and all 80 with four. CONTROL, the
@@ -814,6 +828,9 @@ as follows.
        event, and the event is never lost
    * - two configuration requests
      - cannot meet, because one request is handled at a time
+   * - configuration error and the RW1C clear of STICKY[12]
+     - cannot meet, because the two come from different requests. Were they
+       to meet, the bit would stay set, as the other STICKY bits do.
    * - lane write into a full buffer while the core frees a word
      - the write sees the read pointer after its crossing, so the word is
        dropped and counted as a slip

@@ -1,0 +1,44 @@
+# Metal-only ECO of release 1.2, on the selected build's base layout
+
+# The base's RTL, bench and model stay as released. The patches are applied to
+# a copy, from which the ECO's synthesis, bench and sign-off read.
+ECO_SOURCE = build/eco/src
+ECO_PATCHES = eco/rtl.patch eco/bench.patch
+ECO_SYNTH_DIR = build/eco/synth-$(INSTANCES)
+ECO_RESULTS = $(FLOW_DIR)/results/asap7/fuling_frm/eco
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco ECO_SCAN_LISTING_IN=$(CURDIR)/$(RESULTS)/scan_chains.txt
+
+.PHONY: eco-source eco-synth metal-eco
+eco-source: build/eco/source.sha
+
+build/eco/source.sha: FORCE
+	$(call content_stamp,$(ECO_PATCHES) $(RTL_SOURCES) $(wildcard tb/* model/*) tools/synth.tcl $(SDC_FILES),patched copy)
+	@if [ ! -f $(ECO_SOURCE)/.patched ] || [ $@ -nt $(ECO_SOURCE)/.patched ]; then \
+	  rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && \
+	  cp -r rtl tb model constraints tools $(ECO_SOURCE)/ && \
+	  for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 -F0 -s --no-backup-if-mismatch < $$patch || exit 1; done && \
+	  touch $(ECO_SOURCE)/.patched; echo "eco: patched copy in $(ECO_SOURCE)"; fi
+
+# Synthesis of the patched RTL, the reference for equivalence
+eco-synth: $(ECO_SYNTH_DIR)/fuling_frm.v
+
+$(ECO_SYNTH_DIR)/fuling_frm.v: build/eco/source.sha
+	$(call synthesize_copy,$(ECO_SOURCE),$(CURDIR)/$(ECO_SYNTH_DIR))
+
+# The ECO script on the base's final database, then the flow's final report
+# and GDS, as a variant of the build's flow
+metal-eco: $(ECO_RESULTS)/6_final.gds
+
+$(STAMPS)/metal_eco.sha: $(RESULTS)/6_final.def FORCE
+	$(call content_stamp,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/scan_chains.txt eco/metal_eco.tcl flow/config.mk,$(SETTINGS))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/metal_eco.sha
+	rm -rf $(ECO_RESULTS) $(FLOW_DIR)/logs/asap7/fuling_frm/eco $(FLOW_DIR)/reports/asap7/fuling_frm/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/metal_eco.tcl RUN_LOG_NAME_STEM=6_eco
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report do-gds

@@ -1,0 +1,325 @@
+# Metal-only ECO of release 1.2: ID revision 02 and STICKY[12]
+
+# The change is made on spare cells and tie cells by rewiring alone. No cell
+# is added, removed, moved or resized, so the base layers stay as they are.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_start.odb 6_eco_start.sdc
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# Queries
+proc find_flop {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "ECO: $pattern matches [llength $found] cells"
+  }
+  return [lindex $found 0]
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "ECO: [$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+# A net of the base netlist, checked against the cell that drives it
+proc base_net {name driver_pattern} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO: no net $name"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {![string match $driver_pattern [[[$iterm getInst] getMaster] getName]]} {
+        error "ECO: $name is driven by [[[$iterm getInst] getMaster] getName], not $driver_pattern"
+      }
+      return $net
+    }
+  }
+  error "ECO: $name has no driver"
+}
+
+proc middle {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {first second} {
+  lassign $first x0 y0
+  lassign $second x1 y1
+  expr {abs($x0 - $x1) + abs($y0 - $y1)}
+}
+
+# Of a net and the nets behind its non-inverting buffers, the one with a load
+# nearest to a point, so that a new load joins the local branch
+proc nearest_copy {net point} {
+  set best $net
+  set best_distance Inf
+  set nets [list $net]
+  while {[llength $nets]} {
+    set current [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set d [distance [middle $inst] $point]
+      if {$d < $best_distance} {
+        set best $current
+        set best_distance $d
+      }
+      if {[regexp {^BUF} [[$inst getMaster] getName]] && ![string match scan_enable_* [$inst getName]]} {
+        lappend nets [pin_net $inst Y]
+      }
+    }
+  }
+  return $best
+}
+
+# Spares: the nearest free one of a kind
+set ::spare_taken {}
+proc take_spare {kind point} {
+  set best ""
+  set best_distance Inf
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp "^spare_\[0-9\]+_\[0-9\]+_${kind}_\[0-9\]+\$" [$inst getName]]} continue
+    if {[$inst getName] in $::spare_taken} continue
+    set d [distance [middle $inst] $point]
+    if {$d < $best_distance} {
+      set best $inst
+      set best_distance $d
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: no free spare of kind $kind"
+  }
+  lappend ::spare_taken [$best getName]
+  return $best
+}
+
+# Rewiring, with every net whose pins change noted
+set ::touched [dict create]
+set ::connections {}
+# Spares and their tie nets are held against the repairs, so the hold is
+# lifted for each change and set again.
+proc rewire {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  set held {}
+  foreach object [list $inst $old $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  if {$old ne "NULL"} {
+    dict set ::touched [$old getName] $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+  dict set ::touched [$net getName] $net
+  lappend ::connections [list [$inst getName] $pin [$net getName] [expr {$old eq "NULL" ? "-" : [$old getName]}]]
+}
+
+proc eco_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  dict set ::touched $name $net
+  return $net
+}
+
+# The incremental router follows every net whose pins change from here on.
+global_route -start_incremental
+
+# Registers and nets of the configuration unit in the base
+set response_last [find_flop {u_config.response_last$*}]
+set status_low [find_flop {u_config.cfg_rsp_data\\\[16\\\]$*}]
+set status_high [find_flop {u_config.cfg_rsp_data\\\[17\\\]$*}]
+set sticky_write [find_flop {u_config.sticky_write$*}]
+set write_bit [find_flop {u_config.request_word\\\[12\\\]$*}]
+set read_bit0 [find_flop {u_config.response_second_held\\\[0\\\]$*}]
+set read_bit1 [find_flop {u_config.response_second_held\\\[1\\\]$*}]
+set read_bit12 [find_flop {u_config.response_second_held\\\[12\\\]$*}]
+set reset_flop [find_flop {u_core_reset_sync.rst$*}]
+
+# Decode terms, by their names in the synthesized netlist: the word address
+# is STICKY (inverted), the status is not OK, and an ID read answers OK
+# (inverted)
+set sticky_select_n [base_net _022906_ OR4*]
+set status_error [base_net _022913_ OR3*]
+set id_read_n [base_net _022918_ OR2*]
+
+# Where the flag sits: beside the read path of STICKY
+set flag_point [middle $read_bit12]
+set set_point [middle $response_last]
+
+# Set term, on the status field of the first response word
+set status_nand [take_spare nand [middle $status_low]]
+set error_word [eco_net eco_config_error_word]
+rewire $status_nand A [pin_net $status_low QN]
+rewire $status_nand B [pin_net $status_high QN]
+rewire $status_nand Y $error_word
+
+set set_nand [take_spare nand $set_point]
+set set_n [eco_net eco_config_error_set_n]
+rewire $set_nand A [pin_net $response_last QN]
+rewire $set_nand B $error_word
+rewire $set_nand Y $set_n
+
+# The set term crosses the block to the flag, so a spare buffer drives it.
+set set_buffer [take_spare buf [middle $set_nand]]
+set set_far_n [eco_net eco_config_error_set_far_n]
+rewire $set_buffer A $set_n
+rewire $set_buffer Y $set_far_n
+
+# Flag register
+set flag [take_spare flop $flag_point]
+set flag_n [eco_net eco_config_error_n]
+rewire $flag QN $flag_n
+
+set clear_nor [take_spare nor $flag_point]
+set clear [eco_net eco_config_error_clear]
+rewire $clear_nor A [pin_net $sticky_write QN]
+rewire $clear_nor B [nearest_copy [pin_net $write_bit QN] [middle $clear_nor]]
+rewire $clear_nor Y $clear
+
+set hold_or [take_spare or $flag_point]
+set hold_n [eco_net eco_config_error_hold_n]
+rewire $hold_or A $flag_n
+rewire $hold_or B $clear
+rewire $hold_or Y $hold_n
+
+set reset_inv [take_spare inv $flag_point]
+set reset [eco_net eco_config_error_reset]
+rewire $reset_inv A [nearest_copy [pin_net $reset_flop QN] [middle $reset_inv]]
+rewire $reset_inv Y $reset
+
+set next_aoi [take_spare aoi21 $flag_point]
+set next [eco_net eco_config_error_next]
+rewire $next_aoi A1 $hold_n
+rewire $next_aoi A2 $set_far_n
+rewire $next_aoi B $reset
+rewire $next_aoi Y $next
+rewire $flag D $next
+
+# The flag's clock, scan enable and chain place come from the STICKY write
+# strobe beside it: the same free-running leaf, and a place in its chain
+# right behind it.
+rewire $flag CLK [pin_net $sticky_write CLK]
+rewire $flag SE [pin_net $sticky_write SE]
+set chain_net [pin_net $sticky_write QN]
+set chain_next {}
+foreach iterm [$chain_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+    lappend chain_next [$iterm getInst]
+  }
+}
+if {[llength $chain_next] != 1} {
+  error "ECO: [$sticky_write getName] feeds [llength $chain_next] scan inputs"
+}
+set chain_next [lindex $chain_next 0]
+rewire $flag SI $chain_net
+rewire $chain_next SI $flag_n
+
+# STICKY[12] on the read path
+set read_nor [take_spare nor3 [middle $read_bit12]]
+set read_term [eco_net eco_config_error_read]
+rewire $read_nor A $sticky_select_n
+rewire $read_nor B $flag_n
+rewire $read_nor C $status_error
+rewire $read_nor Y $read_term
+
+set read_or [take_spare or [middle $read_bit12]]
+set read_12 [eco_net eco_read_data_12]
+rewire $read_or A [pin_net $read_bit12 D]
+rewire $read_or B $read_term
+rewire $read_or Y $read_12
+rewire $read_bit12 D $read_12
+
+# ID low byte from 01 to 02
+set id_and [take_spare and [middle $read_bit0]]
+set read_0 [eco_net eco_read_data_0]
+rewire $id_and A [pin_net $read_bit0 D]
+rewire $id_and B $id_read_n
+rewire $id_and Y $read_0
+rewire $read_bit0 D $read_0
+
+# Bit 1 takes the inverter's input, and the inverter's output is left open.
+set old_bit1 [pin_net $read_bit1 D]
+set bit1_inverter ""
+foreach iterm [$old_bit1 getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set bit1_inverter [$iterm getInst]
+  }
+}
+if {![string match INV* [[$bit1_inverter getMaster] getName]]} {
+  error "ECO: [$read_bit1 getName]/D is driven by [[$bit1_inverter getMaster] getName], not an inverter"
+}
+set id_nand [take_spare nand [middle $read_bit1]]
+set read_1 [eco_net eco_read_data_1]
+rewire $id_nand A [pin_net $bit1_inverter A]
+rewire $id_nand B $id_read_n
+rewire $id_nand Y $read_1
+rewire $read_bit1 D $read_1
+[$bit1_inverter findITerm Y] disconnect
+dict unset ::touched [$old_bit1 getName]
+odb::dbNet_destroy $old_bit1
+
+# Routing
+# Only the touched nets lose their wires.
+foreach net [dict values $::touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+global_connect
+
+# Record
+set report [open $::env(REPORTS_DIR)/eco_map.rpt w]
+puts $report "instance pin net was"
+foreach connection $::connections {
+  puts $report [join $connection " "]
+}
+puts $report "nets rerouted [dict size $::touched]: [lsort [dict keys $::touched]]"
+puts $report "spares taken [llength $::spare_taken]: $::spare_taken"
+close $report
+
+# Scan listing with the flag behind the STICKY write strobe
+set channel [open $::env(ECO_SCAN_LISTING_IN)]
+set lines [split [string trimright [read $channel] \n] \n]
+close $channel
+set chain_line -1
+set out {}
+set after [$sticky_write getName]
+foreach line $lines {
+  if {[regexp {^chain } $line]} {
+    set chain_line [llength $out]
+  }
+  lappend out $line
+  if {[string trim $line] eq $after} {
+    lappend out "  [$flag getName]"
+    set header [lindex $out $chain_line]
+    regexp {^chain (\S+) (\S+) ([0-9]+) (.*)$} $header -> index domain length rest
+    lset out $chain_line "chain $index $domain [expr {$length + 1}] $rest"
+  }
+}
+if {[llength $out] != [llength $lines] + 1} {
+  error "ECO: [$sticky_write getName] is not in the scan listing"
+}
+set channel [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $channel [join $out \n]
+close $channel
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "ECO: [llength $::spare_taken] spares taken, [dict size $::touched] nets rerouted"
