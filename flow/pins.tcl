@@ -156,3 +156,35 @@ foreach clock {core_clk rxclk0 rxclk1 rxclk2 rxclk3} {
   }
   puts "Clock entry of $clock: [llength $members] cells near [format {%.1f %.1f} $pin_x $pin_y]"
 }
+
+# Lane side of the lane buffers' reset handshake
+# These lane registers have one net into their lane (the write pointer hold)
+# against several into their core-side partners beside the lockstep read
+# logic, so timing-driven placement carried lane 3's out of its lane at four
+# instances, and the tree builder gave all of rxclk3 an extra level for them.
+# They stand in a small box in their lane's channel, above the clock entry.
+set handshake_width 8.0
+set handshake_height 8.0
+for {set lane 0} {$lane < 4} {incr lane} {
+  set port [$block findBTerm rxclk$lane]
+  lassign [$port getFirstPinLocation] ok pin_x pin_y
+  set pin_x [expr {double($pin_x) / $dbu}]
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_lane_buffer${lane}\\.(lane_req|u_core_req_sync\\.|u_core_ack_sync\\.)" [$inst getName]]} {
+      lappend members $inst
+    }
+  }
+  if {[llength $members] != 5} {
+    error "lane $lane handshake: [llength $members] registers, 5 expected"
+  }
+  set y0 [expr {$die_y0 + 2 * $margin + $reach + 10.0}]
+  set box [list [expr {$pin_x - $handshake_width / 2}] $y0 [expr {$pin_x + $handshake_width / 2}] [expr {$y0 + $handshake_height}]]
+  set region [odb::dbRegion_create $block lane${lane}_handshake]
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region lane${lane}_handshake]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts "Lane $lane handshake: [llength $members] registers in [lmap value $box {format %.1f $value}]"
+}
