@@ -84,7 +84,8 @@ proc nearest_copy {net point} {
 
 # Spares: the nearest free one of a kind
 set ::spare_taken {}
-proc take_spare {kind point} {
+set ::spare_functions {}
+proc take_spare {kind point function} {
   set best ""
   set best_distance Inf
   foreach inst [[ord::get_db_block] getInsts] {
@@ -100,6 +101,7 @@ proc take_spare {kind point} {
     error "ECO: no free spare of kind $kind"
   }
   lappend ::spare_taken [$best getName]
+  lappend ::spare_functions [list $function [$best getName] [[$best getMaster] getName]]
   return $best
 }
 
@@ -162,47 +164,47 @@ set flag_point [middle $read_bit12]
 set set_point [middle $response_last]
 
 # Set term, on the status field of the first response word
-set status_nand [take_spare nand [middle $status_low]]
+set status_nand [take_spare nand [middle $status_low] "error word"]
 set error_word [eco_net eco_config_error_word]
 rewire $status_nand A [pin_net $status_low QN]
 rewire $status_nand B [pin_net $status_high QN]
 rewire $status_nand Y $error_word
 
-set set_nand [take_spare nand $set_point]
+set set_nand [take_spare nand $set_point set]
 set set_n [eco_net eco_config_error_set_n]
 rewire $set_nand A [pin_net $response_last QN]
 rewire $set_nand B $error_word
 rewire $set_nand Y $set_n
 
 # The set term crosses the block to the flag, so a spare buffer drives it.
-set set_buffer [take_spare buf [middle $set_nand]]
+set set_buffer [take_spare buf [middle $set_nand] "set driver"]
 set set_far_n [eco_net eco_config_error_set_far_n]
 rewire $set_buffer A $set_n
 rewire $set_buffer Y $set_far_n
 
 # Flag register
-set flag [take_spare flop $flag_point]
+set flag [take_spare flop $flag_point "STICKY\[12\] flag"]
 set flag_n [eco_net eco_config_error_n]
 rewire $flag QN $flag_n
 
-set clear_nor [take_spare nor $flag_point]
+set clear_nor [take_spare nor $flag_point clear]
 set clear [eco_net eco_config_error_clear]
 rewire $clear_nor A [pin_net $sticky_write QN]
 rewire $clear_nor B [nearest_copy [pin_net $write_bit QN] [middle $clear_nor]]
 rewire $clear_nor Y $clear
 
-set hold_or [take_spare or $flag_point]
+set hold_or [take_spare or $flag_point hold]
 set hold_n [eco_net eco_config_error_hold_n]
 rewire $hold_or A $flag_n
 rewire $hold_or B $clear
 rewire $hold_or Y $hold_n
 
-set reset_inv [take_spare inv $flag_point]
+set reset_inv [take_spare inv $flag_point reset]
 set reset [eco_net eco_config_error_reset]
 rewire $reset_inv A [nearest_copy [pin_net $reset_flop QN] [middle $reset_inv]]
 rewire $reset_inv Y $reset
 
-set next_aoi [take_spare aoi21 $flag_point]
+set next_aoi [take_spare aoi21 $flag_point "next state"]
 set next [eco_net eco_config_error_next]
 rewire $next_aoi A1 $hold_n
 rewire $next_aoi A2 $set_far_n
@@ -230,14 +232,14 @@ rewire $flag SI $chain_net
 rewire $chain_next SI $flag_n
 
 # STICKY[12] on the read path
-set read_nor [take_spare nor3 [middle $read_bit12]]
+set read_nor [take_spare nor3 [middle $read_bit12] "read term"]
 set read_term [eco_net eco_config_error_read]
 rewire $read_nor A $sticky_select_n
 rewire $read_nor B $flag_n
 rewire $read_nor C $status_error
 rewire $read_nor Y $read_term
 
-set read_or [take_spare or [middle $read_bit12]]
+set read_or [take_spare or [middle $read_bit12] "read bit 12"]
 set read_12 [eco_net eco_read_data_12]
 rewire $read_or A [pin_net $read_bit12 D]
 rewire $read_or B $read_term
@@ -245,7 +247,7 @@ rewire $read_or Y $read_12
 rewire $read_bit12 D $read_12
 
 # ID low byte from 01 to 02
-set id_and [take_spare and [middle $read_bit0]]
+set id_and [take_spare and [middle $read_bit0] "ID bit 0"]
 set read_0 [eco_net eco_read_data_0]
 rewire $id_and A [pin_net $read_bit0 D]
 rewire $id_and B $id_read_n
@@ -263,7 +265,7 @@ foreach iterm [$old_bit1 getITerms] {
 if {![string match INV* [[$bit1_inverter getMaster] getName]]} {
   error "ECO: [$read_bit1 getName]/D is driven by [[$bit1_inverter getMaster] getName], not an inverter"
 }
-set id_nand [take_spare nand [middle $read_bit1]]
+set id_nand [take_spare nand [middle $read_bit1] "ID bit 1"]
 set read_1 [eco_net eco_read_data_1]
 rewire $id_nand A [pin_net $bit1_inverter A]
 rewire $id_nand B $id_read_n
@@ -284,14 +286,41 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 global_connect
 
-# Record
+# Record: functions, connections, rerouted nets and their layers, spares left
 set report [open $::env(REPORTS_DIR)/eco_map.rpt w]
-puts $report "instance pin net was"
-foreach connection $::connections {
-  puts $report [join $connection " "]
+puts $report "# function | spare | cell"
+foreach entry $::spare_functions {
+  puts $report [join $entry " | "]
 }
-puts $report "nets rerouted [dict size $::touched]: [lsort [dict keys $::touched]]"
-puts $report "spares taken [llength $::spare_taken]: $::spare_taken"
+puts $report "# instance | pin | net | was"
+foreach connection $::connections {
+  puts $report [join $connection " | "]
+}
+set layers [dict create]
+foreach name [lsort [dict keys $::touched]] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+      dict incr layers [[$decoder getLayer] getName]
+    }
+  }
+}
+puts $report "# nets rerouted: [dict size $::touched]"
+puts $report [join [lsort [dict keys $::touched]] " "]
+puts $report "# layers of the rerouted nets: [lsort [dict keys $layers]]"
+set left [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[0-9]+_[0-9]+_([a-z0-9]+)_[0-9]+$} [$inst getName]] && [$inst getName] ni $::spare_taken} {
+    dict incr left [[$inst getMaster] getName]
+  }
+}
+puts $report "# spares left by cell: [llength $::spare_taken] taken"
+dict for {master count} $left {
+  puts $report "$master | $count"
+}
 close $report
 
 # Scan listing with the flag behind the STICKY write strobe
