@@ -5,8 +5,8 @@
 # buffers whose slew was first seen after routing. We plan it here instead.
 # The sinks are binned on a square grid, each bin gets a buffer in the middle
 # of its loads, and the bins double in size at each level until one buffer is
-# left, which is placed beside the port. The tree's cells and nets are then
-# held, so no later repair changes them.
+# left. The tree's cells and nets are then held, so no later repair changes
+# them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -96,17 +96,36 @@ while {[llength $nodes] > 1} {
   incr level
 }
 
-# Root beside the port
-set root_input [lindex $nodes 0 0]
-set root [$root_input getInst]
+# Feed from the port
+# The root stays in the middle of its loads, and repeaters at most 50 um
+# apart bring the port to it, the first beside the port.
+lassign [lindex $nodes 0] root_input root_x root_y
 set pin_box [$port getBBox]
-set root_x [expr {max([$pin_box xMax], [$core xMin])}]
-set root_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$root getMaster] getHeight])}]
-$root setLocation $root_x $root_y
-$root_input connect $port_net
+set port_x [expr {max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin])}]
+set port_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+set feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set length [expr {abs($root_x - $port_x) + abs($root_y - $port_y)}]
+set repeaters [expr {max(1, int(ceil($length / (50.0 * $dbu))))}]
+set load $root_input
+for {set index [expr {$repeaters - 1}]} {$index >= 0} {incr index -1} {
+  set share [expr {double($index) / $repeaters}]
+  set x [expr {round($port_x + $share * ($root_x - $port_x))}]
+  set y [expr {round($port_y + $share * ($root_y - $port_y))}]
+  set name "scan_enable_feed_$index"
+  set buffer [odb::dbInst_create $block $feed_master $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  [$buffer findITerm Y] connect $net
+  $load connect $net
+  $buffer setLocation [expr {max($x, [$core xMin])}] [expr {$y - [$feed_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend tree $buffer $net
+  set load [$buffer findITerm A]
+  incr buffers
+}
+$load connect $port_net
 foreach {buffer net} $tree {
   $buffer setDoNotTouch 1
   $net setDoNotTouch 1
 }
 global_connect
-puts "Scan enable tree: [llength $sinks] sinks, $buffers buffers in $level levels, root [$root getName] beside the port"
+puts "Scan enable tree: [llength $sinks] sinks, $buffers buffers in $level levels and a feed of $repeaters"
