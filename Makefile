@@ -159,9 +159,9 @@ include flow/pictures.mk
 include signoff/report/report.mk
 include signoff/report/drc.mk
 include signoff/report/enable_share.mk
-include handoff/handoff.mk
 include eco/eco.mk
 include eco/bench.mk
+include handoff/handoff.mk
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(RESULTS)/3_3_place_gp.v
@@ -199,16 +199,26 @@ ci-layout:
 	signoff run signoff/fuling_frm.toml --early $(RESULTS)/3_3_place_gp.def --out $(CI_OUT)/early
 	$(MAKE) check-floorplan check-util
 
-# Whole sign-off and the own checks on each build's layout, one build after
-# the other, since a whole run at four instances takes most of the memory
+# Whole sign-off and the own checks on each build's base layout and on its
+# metal revision. Each build runs the two in turn, and make -j2 runs the
+# builds side by side, which is as many whole runs as the memory holds.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT = build/signoff-whole$(if $(filter fuling_frm_400g,$(BUILD)),-400g)
-.PHONY: signoff-build
-signoff:
-	$(MAKE) signoff-build BUILD=fuling_frm
-	$(MAKE) signoff-build BUILD=fuling_frm_400g
+SIGNOFF_ECO_OUT = build/signoff-eco$(if $(filter fuling_frm_400g,$(BUILD)),-400g)
+ECO_CHECKS_OUT = build/checks-eco$(if $(filter fuling_frm_400g,$(BUILD)),-400g)
+.PHONY: signoff-build signoff-eco-build signoff-fuling_frm signoff-fuling_frm_400g
+signoff: signoff-fuling_frm signoff-fuling_frm_400g
 
-signoff-build: gds handoff-text
+signoff-fuling_frm signoff-fuling_frm_400g:
+	$(MAKE) signoff-build BUILD=$(@:signoff-%=%)
+	$(MAKE) signoff-eco-build BUILD=$(@:signoff-%=%)
+
+signoff-build: gds
 	signoff run signoff/$(BUILD).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) check-trees check-gray check-slvt check-util check-floorplan check-scan-sim check-reset-x
+
+signoff-eco-build: metal-eco eco-synth handoff-text
+	signoff run signoff/$(BUILD)_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT)
+	$(MAKE) check-trees check-gray check-slvt check-scan-sim check-reset-x CHECKS_OUT=$(ECO_CHECKS_OUT) \
+	  CHECK_RESULTS=$(ECO_RESULTS)
 

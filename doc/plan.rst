@@ -561,6 +561,105 @@ No chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on
 their test enable. The RTL ties ``scan_out`` to 0, and the chains are stitched
 by location after the first global placement.
 
+The functional constraints hold ``scan_en`` at 0, and the repairs skip a net
+under case analysis, so the enable gets a planned tree instead of whatever
+the placement repair leaves. After global placement its 19,500 sinks (23,700
+at four instances) are binned on a 6 um grid, each bin gets a BUFx4f in the
+middle of its loads, and the bins double in size at each level up to one root
+buffer. That gives seven levels and about 1,000 buffers (1,200 at four
+instances), each driving at most a few dozen pins within its bin. The root
+stays in the middle of its two loads, and BUFx12f repeaters at most 50 um
+apart feed it from the west port. With the root beside the port, its net ran
+190 um to the far buffer, whose input slew reached 0.40 ns at SS against the
+0.32 ns limit. The tree's cells and nets are then held, so no later repair
+hangs small buffers on it.
+
+Spare cells
+===========
+
+The base layout carries spare cells, so that a late change of function or a
+timing fix can be made in metal alone. They sit in clusters, one at each
+point of a grid of at most 30 um pitch over the core, and a point that falls
+on a macro moves to the nearest free spot within half a step or is left out.
+At three instances the grid is 9 x 5 at 28.4 x 25.6 um, and 42 of its 45
+points get a cluster (the three left out lie on the frame buffers). At four
+instances it is 10 x 5 at 28.2 x 28.2 um, with 46 clusters.
+
+Each cluster holds the cells that the late changes of a frame builder need:
+
+=====================  =====  =========================================================
+Cell                   Count  Typical use
+=====================  =====  =========================================================
+``SDFHx1``             2      a sticky, status or counter bit, on a scan chain if used
+``NAND2xp5``           2      decode terms
+``NOR2xp33``           2      decode terms, a clear
+``AND2x2``, ``OR2x2``  1 each a term added to a read or enable path
+``NOR3xp33``           1      a three-input decode
+``AOI21xp5``           1      a bit with set, hold and synchronous reset
+``OAI21xp5``           1      a bit with clear
+``AOI22xp5``           1      a two-way select
+``XOR2xp5``            1      a counter bit or a polarity change
+``INVx1``              2      a polarity change
+``BUFx4f``             1      a long net, or a hold fix
+``TIELOx1``            1      holds every input of the cluster low
+=====================  =====  =========================================================
+
+A cluster is 17 cells and 1.82 um2, so the spares take 76.5 um2 at three
+instances, 0.83% of the synthesized cell area (at most 1%). They are inserted
+after global placement and count in the starting utilization, which comes to
+48.3% with them. The outline stays the one of release 1.1, since it is taken
+from the synthesized netlist alone. Spare outputs are open, and every spare is
+held against repair and removal. The spare flops have their clock, data, scan
+input and scan enable tied low, so they join no clock tree and no chain, and
+the chain check counts them apart.
+
+Metal revision
+==============
+
+Release 1.2 changes the function in metal only, as the metal revision of the
+interface specification gives it. ID reads 0x46524D02, and STICKY[12] is set
+by every request answered with a non-zero status and cleared by a write of 1,
+by a core reset and by nothing else. The base's RTL, bench and model stay as
+released. The change to them is a patch, and the ECO script maps the patched
+function onto spare and tie cells of the base's final database.
+
+The flag is set one cycle after the response's first word is loaded, from the
+status bits of that word (``cfg_rsp_data[17:16]``) while ``response_last`` is
+0. Those are nets that the base already has, and a cycle later than the status
+decode costs nothing, because the next request can only start after the
+response has been taken. Its clear is the registered STICKY write strobe with
+write data bit 12, as for the other sticky bits. The read path ORs the flag
+into bit 12 of the held second response word, qualified by the base's STICKY
+address decode and its status error term. The ID change acts on bits 0 and 1
+of the same word with the base's ID-read term.
+
+=========================  ==============================================  ==========
+Function                   Spare cells                                     Inputs
+=========================  ==============================================  ==========
+error word                 NAND2 of the two status bits' QN                base
+set                        NAND2 with ``response_last`` QN, then BUFx4f    base
+clear                      NOR2 of the STICKY write strobe and data bit 12 base
+hold                       OR2 of the flag's QN and the clear              ECO
+reset                      INV of the core reset flop's QN                 base
+next state                 AOI21 (hold, set, reset)                        ECO
+flag                       SDFHx1                                          ECO
+read term                  NOR3 (STICKY decode, flag QN, status error)     base, ECO
+read bit 12                OR2 into the held word's D                      base, ECO
+ID bit 0                   AND2 with the ID-read term                      base
+ID bit 1                   NAND2 of the inverter's input and the term      base
+=========================  ==============================================  ==========
+
+The flag takes the free-running leaf of the STICKY write strobe's clock, so
+the two flops see the same edge, and it joins that strobe's scan chain right
+behind it. The set term starts beside the response registers at the west edge
+and crosses the block to the flag, which sits beside the read path, so a
+spare buffer drives it. Each gate is the nearest free spare of its kind to the
+pins it serves. The ECO touches only the nets whose pins change, which the
+router takes again incrementally, and the supply mesh on M8 and M9 stays as it
+was. The ECO has its own sign-off configuration with the same limits, a
+frozen table on the base and goals of no added, removed, moved or resized
+cell.
+
 Verification
 ============
 
@@ -633,6 +732,9 @@ The RTL is frozen at commit f54b790 ("Gate the port handshakes from the core
 reset flop itself"), with ``INSTANCES = 3`` as the default. Later RTL changes
 need a reason from a report, a review or a failing test, and go in as an ECO
 with its own patch and sign-off configuration.
+
+The layout scripts are frozen with the 1.2 base layouts, which carry the
+spares. The metal revision of 1.2 is the first ECO on them.
 
 Outline
 =======

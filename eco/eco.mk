@@ -42,3 +42,9 @@ $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/metal_eco.sha
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
+
+# Timing views of the metal revision, one session a corner, for the hand-off
+$(ECO_RESULTS)/fuling_frm.lef: $(ECO_RESULTS)/6_final.gds flow/views.tcl
+	for corner in slow typical fast; do \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner || exit 1; \
+	done

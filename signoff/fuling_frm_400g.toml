@@ -8,16 +8,3 @@ patience = 3
 synth = "build/synth/fuling_frm_400g/fuling_frm.v"
 def = "build/flow-400g/results/asap7/fuling_frm/base/6_final.def"
 gds = "build/flow-400g/results/asap7/fuling_frm/base/6_final.gds"
-
-# Hand-off text views, rebuilt by make handoff-text
-[[rebuilt]]
-committed = "handoff/fuling_frm_400g/fuling_frm.lef"
-built = "build/handoff/fuling_frm_400g/fuling_frm.lef"
-
-[[rebuilt]]
-committed = "handoff/fuling_frm_400g/fuling_frm_*.lib"
-built = "build/handoff/fuling_frm_400g/fuling_frm_*.lib"
-
-[[rebuilt]]
-committed = "handoff/fuling_frm_400g/fuling_frm_*.sdc"
-built = "build/handoff/fuling_frm_400g/fuling_frm_*.sdc"

@@ -34,3 +34,16 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Hand-off text views of the metal revision, rebuilt by make handoff-text
+[[rebuilt]]
+committed = "handoff/fuling_frm/fuling_frm.lef"
+built = "build/handoff/fuling_frm/fuling_frm.lef"
+
+[[rebuilt]]
+committed = "handoff/fuling_frm/fuling_frm_*.lib"
+built = "build/handoff/fuling_frm/fuling_frm_*.lib"
+
+[[rebuilt]]
+committed = "handoff/fuling_frm/fuling_frm_*.sdc"
+built = "build/handoff/fuling_frm/fuling_frm_*.sdc"
