@@ -7,6 +7,8 @@ ECO_PATCHES = eco/rtl.patch eco/bench.patch
 ECO_SYNTH_DIR = build/eco/synth-$(INSTANCES)
 ECO_RESULTS = $(FLOW_DIR)/results/asap7/fuling_frm/eco
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco ECO_SCAN_LISTING_IN=$(CURDIR)/$(RESULTS)/scan_chains.txt
+ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE, \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
 .PHONY: eco-source eco-synth metal-eco
 eco-source: build/eco/source.sha
@@ -30,13 +32,14 @@ $(ECO_SYNTH_DIR)/fuling_frm.v: build/eco/source.sha
 metal-eco: $(ECO_RESULTS)/6_final.gds
 
 $(STAMPS)/metal_eco.sha: $(RESULTS)/6_final.def FORCE
-	$(call content_stamp,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/scan_chains.txt eco/metal_eco.tcl flow/config.mk,$(SETTINGS))
+	$(call content_stamp,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/scan_chains.txt eco/metal_eco.tcl eco/find_nets.py flow/config.mk,$(SETTINGS))
 
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/metal_eco.sha
 	rm -rf $(ECO_RESULTS) $(FLOW_DIR)/logs/asap7/fuling_frm/eco $(FLOW_DIR)/reports/asap7/fuling_frm/eco
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
+	python3 eco/find_nets.py $(RESULTS)/6_final.v $(ECO_LIBERTY) > $(ECO_RESULTS)/eco_nets.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/metal_eco.tcl RUN_LOG_NAME_STEM=6_eco
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb

@@ -29,17 +29,14 @@ proc pin_net {inst pin} {
   return $net
 }
 
-# A net of the base netlist, checked against the cell that drives it
-proc base_net {name driver_pattern} {
+# A net of the base netlist with a driver
+proc base_net {name} {
   set net [[ord::get_db_block] findNet $name]
   if {$net eq "NULL"} {
     error "ECO: no net $name"
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      if {![string match $driver_pattern [[[$iterm getInst] getMaster] getName]]} {
-        error "ECO: $name is driven by [[[$iterm getInst] getMaster] getName], not $driver_pattern"
-      }
       return $net
     }
   }
@@ -152,12 +149,13 @@ set read_bit1 [find_flop {u_config.response_second_held\\\[1\\\]$*}]
 set read_bit12 [find_flop {u_config.response_second_held\\\[12\\\]$*}]
 set reset_flop [find_flop {u_core_reset_sync.rst$*}]
 
-# Decode terms, by their names in the synthesized netlist: the word address
-# is STICKY (inverted), the status is not OK, and an ID read answers OK
-# (inverted)
-set sticky_select_n [base_net _022906_ OR4*]
-set status_error [base_net _022913_ OR3*]
-set id_read_n [base_net _022918_ OR2*]
+# Decode terms, which eco/find_nets.py finds by their function: the word
+# address is not STICKY, the status is not OK, the word address is not ID,
+# and an ID read does not answer OK, where synthesis made that term
+source $::env(RESULTS_DIR)/eco_nets.tcl
+set sticky_select_n [base_net $eco_net(sticky_select_n)]
+set status_error [base_net $eco_net(status_error)]
+set id_select_n [base_net $eco_net(id_select_n)]
 
 # Where the flag sits: beside the read path of STICKY
 set flag_point [middle $read_bit12]
@@ -247,6 +245,15 @@ rewire $read_or Y $read_12
 rewire $read_bit12 D $read_12
 
 # ID low byte from 01 to 02
+if {$eco_net(id_read_n) ne ""} {
+  set id_read_n [base_net $eco_net(id_read_n)]
+} else {
+  set id_or [take_spare or [middle $read_bit0] "ID read term"]
+  set id_read_n [eco_net eco_id_read_n]
+  rewire $id_or A $id_select_n
+  rewire $id_or B $status_error
+  rewire $id_or Y $id_read_n
+}
 set id_and [take_spare and [middle $read_bit0] "ID bit 0"]
 set read_0 [eco_net eco_read_data_0]
 rewire $id_and A [pin_net $read_bit0 D]
@@ -254,26 +261,36 @@ rewire $id_and B $id_read_n
 rewire $id_and Y $read_0
 rewire $read_bit0 D $read_0
 
-# Bit 1 takes the inverter's input, and the inverter's output is left open.
+# Bit 1 takes the inverse of its old value: the input of the inverter that
+# drives it, where one does, whose output is then left open, or else a spare
+# inverter's output.
 set old_bit1 [pin_net $read_bit1 D]
-set bit1_inverter ""
+set bit1_driver ""
 foreach iterm [$old_bit1 getITerms] {
   if {[$iterm isOutputSignal]} {
-    set bit1_inverter [$iterm getInst]
+    set bit1_driver [$iterm getInst]
   }
-}
-if {![string match INV* [[$bit1_inverter getMaster] getName]]} {
-  error "ECO: [$read_bit1 getName]/D is driven by [[$bit1_inverter getMaster] getName], not an inverter"
 }
 set id_nand [take_spare nand [middle $read_bit1] "ID bit 1"]
 set read_1 [eco_net eco_read_data_1]
-rewire $id_nand A [pin_net $bit1_inverter A]
-rewire $id_nand B $id_read_n
-rewire $id_nand Y $read_1
-rewire $read_bit1 D $read_1
-[$bit1_inverter findITerm Y] disconnect
-dict unset ::touched [$old_bit1 getName]
-odb::dbNet_destroy $old_bit1
+if {[string match INV* [[$bit1_driver getMaster] getName]]} {
+  rewire $id_nand A [pin_net $bit1_driver A]
+  rewire $id_nand B $id_read_n
+  rewire $id_nand Y $read_1
+  rewire $read_bit1 D $read_1
+  [$bit1_driver findITerm Y] disconnect
+  dict unset ::touched [$old_bit1 getName]
+  odb::dbNet_destroy $old_bit1
+} else {
+  set bit1_inv [take_spare inv [middle $read_bit1] "ID bit 1 inverse"]
+  set bit1_inverse [eco_net eco_read_data_1_n]
+  rewire $bit1_inv A $old_bit1
+  rewire $bit1_inv Y $bit1_inverse
+  rewire $id_nand A $bit1_inverse
+  rewire $id_nand B $id_read_n
+  rewire $id_nand Y $read_1
+  rewire $read_bit1 D $read_1
+}
 
 # Routing
 # Only the touched nets lose their wires.
