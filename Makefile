@@ -161,6 +161,7 @@ include signoff/report/drc.mk
 include signoff/report/enable_share.mk
 include eco/eco.mk
 include eco/bench.mk
+include eco/pictures.mk
 include handoff/handoff.mk
 
 # Equivalence of the placed netlist with the RTL

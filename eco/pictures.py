@@ -761,6 +761,8 @@ def draw_revision(revision, path):
     detail, panels, cursor = arrange(plans, points, overview_bottom + 60)
     canvas = Canvas(cursor + 160)
 
+    names = [chr(ord("A") + number) for number in range(len(windows))]
+    boxes = f"Box {names[0]} is" if len(names) == 1 else f"Boxes {', '.join(names[:-1])} and {names[-1]} are"
     rerouted = len(record.rerouted) if record.rerouted else len(revision.nets)
     taps = len({net for source, load, net, new in revision.lines if not new})
     canvas.title(f"{BUILD} metal revision on spare cells ({run_name()})",
@@ -768,11 +770,10 @@ def draw_revision(revision, path):
                  f"with {len(revision.new_nets)} new nets and {taps} base nets taken to spare inputs. "
                  f"The ECO reroutes {rerouted} nets on {layer_span(record.layers)}.\n"
                  f"Flight lines run from each net's driver to the loads that the ECO record connects. "
-                 f"Boxes A, B and so on are drawn larger below.")
+                 f"{boxes} drawn larger below.")
 
     overview = View(canvas, design.die, 40, top, scale)
     views = [overview]
-    names = [chr(ord("A") + number) for number in range(len(windows))]
     for (keys, window, entries), (left, panel_top, sides, columns) in zip(plans, panels):
         views.append(View(canvas, window, left, panel_top, detail))
 
