@@ -79,6 +79,39 @@ proc nearest_copy {net point} {
   return $best
 }
 
+# Of the nets behind a register's output, through buffers and inverter pairs,
+# the one of the output's own polarity with a load nearest to a point. The
+# register's output net itself never takes the new load, since it may time a
+# port.
+proc nearest_branch {root point} {
+  set best ""
+  set best_distance Inf
+  set nets [list [list $root 0]]
+  while {[llength $nets]} {
+    lassign [lindex $nets 0] current inverted
+    set nets [lrange $nets 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$current ne $root && !$inverted} {
+        set d [distance [middle $inst] $point]
+        if {$d < $best_distance} {
+          set best $current
+          set best_distance $d
+        }
+      }
+      if {[regexp {^(BUF|INV)} $master kind] && ![string match scan_enable_* [$inst getName]]} {
+        lappend nets [list [pin_net $inst Y] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: no branch of [$root getName] with its polarity"
+  }
+  return $best
+}
+
 # Spares: the nearest free one of a kind
 set ::spare_taken {}
 set ::spare_functions {}
@@ -135,7 +168,9 @@ proc eco_net {name} {
   return $net
 }
 
-# The incremental router follows every net whose pins change from here on.
+# The incremental router follows every net whose pins change from here on,
+# with the flow's layer settings.
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # Registers and nets of the configuration unit in the base
@@ -199,7 +234,7 @@ rewire $hold_or Y $hold_n
 
 set reset_inv [take_spare inv $flag_point reset]
 set reset [eco_net eco_config_error_reset]
-rewire $reset_inv A [nearest_copy [pin_net $reset_flop QN] [middle $reset_inv]]
+rewire $reset_inv A [nearest_branch [pin_net $reset_flop QN] [middle $reset_inv]]
 rewire $reset_inv Y $reset
 
 set next_aoi [take_spare aoi21 $flag_point "next state"]
@@ -293,7 +328,19 @@ if {[string match INV* [[$bit1_driver getMaster] getName]]} {
 }
 
 # Routing
-# Only the touched nets lose their wires.
+# Only the touched nets lose their wires. The router may move a few neighbours
+# to clear its violations, and the record lists them. More than 20, or a
+# violation left, stops the ECO.
+proc wire_signature {net} {
+  set wire [$net getWire]
+  expr {$wire eq "NULL" ? "none" : "[$wire getLength] [$wire length]"}
+}
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {![dict exists $::touched [$net getName]] && ![$net isSpecial]} {
+    dict set signatures [$net getName] [wire_signature $net]
+  }
+}
 foreach net [dict values $::touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -302,6 +349,22 @@ foreach net [dict values $::touched] {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 global_connect
+
+set channel [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+set drc [read $channel]
+close $channel
+if {[string trim $drc] ne ""} {
+  error "ECO: the router left [regexp -all -line {violation type} $drc] violations (eco_route_drc.rpt)"
+}
+set moved {}
+dict for {name signature} $signatures {
+  if {[wire_signature [$block findNet $name]] ne $signature} {
+    lappend moved $name
+  }
+}
+if {[llength $moved] > 20} {
+  error "ECO: [llength $moved] nets outside the change were routed again, such as [lrange $moved 0 4]"
+}
 
 # Record: functions, connections, rerouted nets and their layers, spares left
 set report [open $::env(REPORTS_DIR)/eco_map.rpt w]
@@ -325,8 +388,9 @@ foreach name [lsort [dict keys $::touched]] {
     }
   }
 }
-puts $report "# nets rerouted: [dict size $::touched]"
+puts $report "# nets rerouted: [dict size $::touched] touched, [llength $moved] neighbours"
 puts $report [join [lsort [dict keys $::touched]] " "]
+puts $report [join [lsort $moved] " "]
 puts $report "# layers of the rerouted nets: [lsort [dict keys $layers]]"
 set left [dict create]
 foreach inst [$block getInsts] {
@@ -368,4 +432,4 @@ close $channel
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-puts "ECO: [llength $::spare_taken] spares taken, [dict size $::touched] nets rerouted"
+puts "ECO: [llength $::spare_taken] spares taken, [dict size $::touched] nets touched and [llength $moved] neighbours rerouted"

@@ -35,6 +35,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# About 30 nets change their pins, and the router moves a few neighbours.
+[[goal]]
+figure = "nets_rerouted"
+max = 50
+
 # Hand-off text views of the metal revision, rebuilt by make handoff-text
 [[rebuilt]]
 committed = "handoff/fuling_frm/fuling_frm.lef"
