@@ -599,7 +599,9 @@ Two revisions share one set of base layers. The metal revision of release 1.2
 reads ID 0x46524D02 and adds STICKY[12], the configuration error flag. The
 base layers alone (releases 1.0 and 1.1, and the 1.2 base) read ID 0x46524D01,
 and STICKY[12] reads 0 there. The revision is the low byte of ID, and each
-metal revision raises it. Nothing else differs between the two.
+metal revision raises it. The flag is a scan flop, so the core chain that holds
+it is one flop longer in the metal revision and its inversion parity flips.
+The integration notes give the chain of each build.
 
 .. list-table::
    :header-rows: 1

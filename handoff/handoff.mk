@@ -34,7 +34,8 @@ handoff_view_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical
 # handoff-text can run ahead of the sign-off run that compares them.
 HANDOFF_TEXT = $(HANDOFF_TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)_$(mode)_$(corner).sdc))
-HANDOFF_LARGE = $(addprefix $(HANDOFF_TOP).,odb def gds v) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)_$(corner).spef)
+HANDOFF_LARGE = $(addprefix $(HANDOFF_TOP).,odb def gds v) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)_$(corner).spef) \
+  scan_chains.txt
 HANDOFF_FILES = $(HANDOFF_LARGE) $(HANDOFF_TEXT)
 
 .PHONY: handoff handoff-text handoff-update check-handoff-sdc check-selftest-handoff
@@ -51,6 +52,11 @@ $(HANDOFF_OUT)/$(HANDOFF_TOP).gds: $(HANDOFF_RESULTS)/6_final.gds
 $(HANDOFF_OUT)/$(HANDOFF_TOP).def: $(HANDOFF_RESULTS)/6_final.def
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Scan chains in shift order, as the ECO left them
+$(HANDOFF_OUT)/scan_chains.txt: $(HANDOFF_RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	cp $(HANDOFF_RESULTS)/scan_chains.txt $@
 
 $(HANDOFF_OUT)/$(HANDOFF_TOP).odb $(HANDOFF_OUT)/$(HANDOFF_TOP).v: $(HANDOFF_OUT)/$(HANDOFF_TOP).%: $(HANDOFF_RESULTS)/6_final.def
 	@mkdir -p $(@D)
