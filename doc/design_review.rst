@@ -9,8 +9,13 @@ S5 from a second review of the corrected plan. C1 is a change made after the
 first synthesis, reviewed in the same way. G1 and G2 come from a review of the
 clock gating of release 1.1 (plan, Clock gating), in which a reviewer who had
 no part in it worked reset, restart, modulation changes, instance switching
-and scan shift through the section and the gated netlists. The plan and the
-interface specification carry every fix below.
+and scan shift through the section and the gated netlists. E1 to E4 come from
+a review of the metal revision of release 1.2 (plan, Spare cells and Metal
+revision), in which a reviewer who had no part in it worked reset, restart, a
+set against a clear, back-to-back requests, scan shift, hold at the spare flop
+and the configuration inputs through the patch, the ECO script and a trial
+ECO of the default build. The plan and the interface specification carry
+every fix below.
 
 .. list-table::
    :header-rows: 1
@@ -216,3 +221,58 @@ interface specification carry every fix below.
        enable, and no gate mixes reset and unreset flops.
      - core_reset, changes and 200g runs on the gated netlists, four-state
        reset check
+   * - E1
+     - The ECO's reset inverter was wired to the core reset flop's own output
+       net, which grew from 0.05 to 64.5 um and took its clock to output from
+       67.8 to 116.4 ps. The reset paths to ``cfg_rsp_valid``,
+       ``cfg_req_ready`` and ``fec_valid`` lost about 72 ps (``cfg_rsp_valid``
+       +139.1 to +64.8 ps at SS), and the metal revision's timing views would
+       have shown those outputs later than the base's.
+     - serious
+     - The ECO takes the nearest branch of the reset tree of the same
+       polarity, through buffers and inverter pairs, and never loads the
+       flop's output. On the trial the four slacks returned to the base's.
+     - the ECO's sign-off slack at SS and FF against the base's, the
+       worst-path excerpts of the metal revision
+   * - E2
+     - The error word's NAND loads the outputs of the port registers
+       ``cfg_rsp_data[16]`` and ``[17]``, which took their output setup from
+       +147.6 to +113.7 ps and from +164.0 to +145.7 ps.
+     - minor
+     - Kept. The outputs keep over 100 ps against their 500 ps budget, and the
+       hand-off views come from the metal revision, so the integration sees
+       the new figures.
+     - the ECO's sign-off port budgets, the metal revision's timing views
+   * - E3
+     - Nothing stopped an ECO run whose router moved far more than the
+       change. One early trial with other routing settings changed 5,132
+       nets and left 435 violations, and the frozen check still passed, with
+       no bound on the nets rerouted.
+     - minor
+     - The ECO stops when the router leaves a violation or moves more than
+       20 nets outside the change, the record lists the neighbours it moved
+       (5 in each build), and the ECO configurations bound nets_rerouted at
+       50. The ECO routes with the flow's layer settings.
+     - the ECO stage itself, sign-off's frozen check and goals
+   * - E4
+     - The flag joins the core chain of the STICKY write strobe, so that
+       chain is one flop longer and stops inverting, while the specification
+       said that nothing else differs and the hand-off carried no chain
+       listing. A tester using the base's chains fails that chain (140 of 257
+       bits wrong in a trial).
+     - minor
+     - The specification and the integration notes give the chain that grows,
+       and the hand-off carries the metal revision's chain listing.
+     - the scan shift simulation on the ECO's netlist with its own listing
+   * - E5
+     - Worked through with no fault found: the gate mapping against the
+       patched RTL with the QN inversions (simulated over all 4,096 decode
+       values and 20,000 random states), ID bits 0 and 1 under every opcode,
+       the flag at core reset edges A + 1 and A + 2 and at release, a datapath
+       restart, a set against a clear (they cannot meet, and the set would
+       win), back-to-back requests with response stalls, hold at the flag
+       (+52.2 ps at FF on the trial) and through it in shift, and the setup
+       of the configuration inputs (+82.6 ps before and after on the trial).
+     - none
+     - the patched bench on the RTL and the netlists, equivalence of the ECO's
+       netlist with the patched RTL, the ECO's sign-off slack in both modes
