@@ -9,7 +9,7 @@ S5 from a second review of the corrected plan. C1 is a change made after the
 first synthesis, reviewed in the same way. G1 and G2 come from a review of the
 clock gating of release 1.1 (plan, Clock gating), in which a reviewer who had
 no part in it worked reset, restart, modulation changes, instance switching
-and scan shift through the section and the gated netlists. E1 to E4 come from
+and scan shift through the section and the gated netlists. E1 to E5 come from
 a review of the metal revision of release 1.2 (plan, Spare cells and Metal
 revision), in which a reviewer who had no part in it worked reset, restart, a
 set against a clear, back-to-back requests, scan shift, hold at the spare flop
