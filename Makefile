@@ -18,7 +18,12 @@ INSTANCES := 4
 RTL_DEFINES := FRM_INSTANCES=4 FRM_SCAN_CHAINS=18
 SYNTH_DIR := build/synth/fuling_frm_400g
 FLOW_BASE := build/flow-400g
-BUILD_SETTINGS :=
+# Leaf clusters of 48 sinks within 80 um. With 40 the core tree of the 1.2
+# base came out one level deeper than in 1.1 (nine buffers to most flops),
+# with the tree builder's estimate at 350.3 ps before any window buffer and
+# sign-off's arrivals at 326.7 to 358.2 ps. With 48 the builder's maximum
+# level fell from 12 to 11 and the estimate to 337.5 ps.
+BUILD_SETTINGS := CTS_CLUSTER_SINKS=48 CTS_CLUSTER_SPAN=80
 else
 $(error BUILD is fuling_frm or fuling_frm_400g, not $(BUILD))
 endif

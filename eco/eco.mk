@@ -42,9 +42,12 @@ $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/metal_eco.sha
 	python3 eco/find_nets.py $(RESULTS)/6_final.v $(ECO_LIBERTY) > $(ECO_RESULTS)/eco_nets.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/metal_eco.tcl RUN_LOG_NAME_STEM=6_eco
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_ORFS) do-6_report do-gds
+	$(ECO_ORFS) do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ECO_ORFS) do-gds
 
 # Timing views of the metal revision, one session a corner, for the hand-off
 $(ECO_RESULTS)/fuling_frm.lef: $(ECO_RESULTS)/6_final.gds flow/views.tcl
