@@ -18,12 +18,14 @@ INSTANCES := 4
 RTL_DEFINES := FRM_INSTANCES=4 FRM_SCAN_CHAINS=18
 SYNTH_DIR := build/synth/fuling_frm_400g
 FLOW_BASE := build/flow-400g
-# Leaf clusters of 48 sinks within 80 um. With 40 the core tree of the 1.2
-# base came out one level deeper than in 1.1 (nine buffers to most flops),
-# with the tree builder's estimate at 350.3 ps before any window buffer and
-# sign-off's arrivals at 326.7 to 358.2 ps. With 48 the builder's maximum
-# level fell from 12 to 11 and the estimate to 337.5 ps.
-BUILD_SETTINGS := CTS_CLUSTER_SINKS=48 CTS_CLUSTER_SPAN=80
+# Leaf clusters of 64 sinks within 90 um and a window floor of 325 ps. With
+# 40 sinks the core tree of the 1.2 base came out one level deeper than in
+# 1.1, at 326.7 to 358.2 ps in sign-off's parasitics, 8 ps over the cap, and
+# with 48 still at 310.9 to 351.1 ps. With 64 the tree builder's own tree
+# lands at a mean of 330.9 ps in the estimate, under the default floor of
+# 335 ps, which the lower floor leaves as it is, and the own check reads it at
+# 303.4 to 330.5 ps on the flow's parasitics.
+BUILD_SETTINGS := CTS_CLUSTER_SINKS=64 CTS_CLUSTER_SPAN=90 CORE_WINDOW_LOW=325
 else
 $(error BUILD is fuling_frm or fuling_frm_400g, not $(BUILD))
 endif
