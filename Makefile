@@ -25,7 +25,11 @@ FLOW_BASE := build/flow-400g
 # lands at a mean of 330.9 ps in the estimate, under the default floor of
 # 335 ps, which the lower floor leaves as it is, and the own check reads it at
 # 303.4 to 330.5 ps on the flow's parasitics.
-BUILD_SETTINGS := CTS_CLUSTER_SINKS=64 CTS_CLUSTER_SPAN=90 CORE_WINDOW_LOW=325
+# The repairs fix slew to 80% of the limit: on that layout a hold buffer
+# (HB1xp67) driving the write data pins of both lane 0 macros read 0.407 ns at
+# SS in sign-off's extraction, where the estimate after global routing had
+# seen it within 0.32 ns.
+BUILD_SETTINGS := CTS_CLUSTER_SINKS=64 CTS_CLUSTER_SPAN=90 CORE_WINDOW_LOW=325 SLEW_MARGIN=20
 else
 $(error BUILD is fuling_frm or fuling_frm_400g, not $(BUILD))
 endif
