@@ -14,6 +14,8 @@ fuling_frm,setup_slack_ns,0.068542
 fuling_frm,synth_cells,53683
 fuling_frm,timed_endpoints,81318
 fuling_frm,wire_length_um,638610
+fuling_frm-eco,bench_accepted_bits_per_cycle,512
+fuling_frm-eco,bench_fec_latency_cycles,7
 fuling_frm-eco,cell_area_um2,12047
 fuling_frm-eco,core_area_um2,32757.8
 fuling_frm-eco,die_area_um2,33872.8
