@@ -31,16 +31,31 @@ fuling_frm-eco,timed_endpoints,81322
 fuling_frm-eco,wire_length_um,639036
 fuling_frm_400g,bench_accepted_bits_per_cycle,512
 fuling_frm_400g,bench_fec_latency_cycles,7
-fuling_frm_400g,cell_area_um2,14355.6
+fuling_frm_400g,cell_area_um2,14419.5
 fuling_frm_400g,core_area_um2,39880.5
 fuling_frm_400g,die_area_um2,41109.9
 fuling_frm_400g,excepted_endpoints,612
 fuling_frm_400g,exceptions,10
-fuling_frm_400g,hold_slack_ns,0.011516
+fuling_frm_400g,hold_slack_ns,0.008167
 fuling_frm_400g,max_delays_ns,0.6
 fuling_frm_400g,period_ns,0.914
-fuling_frm_400g,power_mw,121.307
-fuling_frm_400g,setup_slack_ns,0.040648
+fuling_frm_400g,power_mw,120.915
+fuling_frm_400g,setup_slack_ns,0.048853
 fuling_frm_400g,synth_cells,63434
 fuling_frm_400g,timed_endpoints,98966
-fuling_frm_400g,wire_length_um,771407
+fuling_frm_400g,wire_length_um,772247
+fuling_frm_400g-eco,bench_accepted_bits_per_cycle,512
+fuling_frm_400g-eco,bench_fec_latency_cycles,7
+fuling_frm_400g-eco,cell_area_um2,14419.5
+fuling_frm_400g-eco,core_area_um2,39880.5
+fuling_frm_400g-eco,die_area_um2,41109.9
+fuling_frm_400g-eco,excepted_endpoints,612
+fuling_frm_400g-eco,exceptions,10
+fuling_frm_400g-eco,hold_slack_ns,0.008167
+fuling_frm_400g-eco,max_delays_ns,0.6
+fuling_frm_400g-eco,period_ns,0.914
+fuling_frm_400g-eco,power_mw,120.917
+fuling_frm_400g-eco,setup_slack_ns,0.046648
+fuling_frm_400g-eco,synth_cells,63378
+fuling_frm_400g-eco,timed_endpoints,98970
+fuling_frm_400g-eco,wire_length_um,772656

@@ -302,7 +302,8 @@ def main():
             raise InputError("no run named: give RUN, as 'release 1.0, run 8'")
         rows = read_split(args.split)
         signoff, record, clocks = read_signoff(args.signoff)
-        if record.get("name") != args.build:
+        # The metal revision's run carries the build's name with "-eco"
+        if record.get("name") not in (args.build, f"{args.build}-eco"):
             raise InputError(f"{args.signoff}/report.json is a run of {record.get('name')}, not of {args.build}")
         stated = read_macro_mw(args.limits)
         units, totals = split(rows, signoff, record, stated, args.split, args.signoff)

@@ -12,10 +12,14 @@ REPORT_RECORD = $(SIGNOFF_OUT)/report.json
 # prerequisites below, so the same folder is named here first.
 SIGNOFF_OUT ?= build/signoff-whole$(if $(filter fuling_frm_400g,$(BUILD)),-400g)
 
+# The product of release 1.2 is the metal revision, so the reports read the
+# ECO's netlist and the ECO's sign-off run:
+#   make paths clock-table RESULTS=$(ECO_RESULTS) SIGNOFF_OUT=build/signoff-eco
+
 # The layout each build's sign-off run was made on, as the documents name it.
 # A build without an entry here takes REPORT_RUN from the command line.
-REPORT_RUN_fuling_frm = sign-off run of the run-22 layout
-REPORT_RUN_fuling_frm_400g = sign-off run of the run-21 layout
+REPORT_RUN_fuling_frm = sign-off run of the metal revision on the run-26 layout
+REPORT_RUN_fuling_frm_400g = sign-off run of the metal revision on the run-29 layout
 REPORT_RUN ?= $(REPORT_RUN_$(BUILD))
 
 # Kit views at a corner (SS, TT or FF), the ones sign-off reads. The SEQ views
