@@ -1,6 +1,10 @@
 # Equivalence of a placed or routed netlist with the RTL
 
 EQUIV_TOOL := eqcheck
+# Wall-clock budget of one proof, in seconds
+EQUIV_BUDGET ?= 1500
+# Further lines of the job, each a quoted word
+EQUIV_EXTRA ?=
 EQUIV_DIR = $(realpath build)/equiv
 EQUIV_LIBRARY = $(foreach group,AO INVBUF OA SEQ SIMPLE, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_[RL]VT_SS_nldm_*.lib*)) \
@@ -13,9 +17,10 @@ EQUIV_LIBRARY = $(foreach group,AO INVBUF OA SEQ SIMPLE, \
 # gates, and the constant scan_mode does not clear the AO22 of a scan clock mux.
 # So each mux is cut in the reference, the netlist and every stage: its output
 # becomes a clock input, and its four input pins become outputs, which the check
-# still compares. A mux of another cell fails the cut, since the cut would hide it.
+# still compares. A mux of another cell fails the cut, since the cut would hide it;
+# the layout may swap its threshold voltage.
 CLOCK_MUXES := u_core_clock_mux u_rx_clock_mux0 u_rx_clock_mux1 u_rx_clock_mux2 u_rx_clock_mux3
-CLOCK_MUX_CELL := AO22x2_ASAP7_75t_R
+CLOCK_MUX_CELL := AO22x2_ASAP7_75t_[RL]
 CLOCK_MUX_CLOCKS = $(shell echo $(foreach mux,$(CLOCK_MUXES),cut_$(mux)_Y) | sed 's/ /, /g')
 
 define CLOCK_MUX_CUT
@@ -29,7 +34,7 @@ FNR == NR {
   records = FNR
   name = $$2
   sub(/^\\/, "", name)
-  if (!(name in wanted) || $$1 != cell) next
+  if (!(name in wanted) || $$1 !~ ("^" cell "$$")) next
   base = "cut_" wanted[name]
   rest = $$0
   text = ""
@@ -75,20 +80,24 @@ FNR == records { printf "%s", $$0; next }
 endef
 export CLOCK_MUX_CUT
 
-# equivalence NETLIST: the reference leaves out scan_out, and a copy of the
-# netlist turns it into a wire, because the RTL ties it low and the chains drive it.
-define equivalence
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH_TOOL) ref --top fuling_frm $(addprefix --lib ,$(EQUIV_LIBRARY)) \
-	  --remove-port scan_out \
-	  -o $(EQUIV_DIR)/in/reference.v $(shell sed -e 's:#.*::' rtl/files.f) > $(EQUIV_DIR)/reference.log 2>&1
-	awk -f flow/strip_scan_out.awk $(1) > $(EQUIV_DIR)/netlist.v
-	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
-	printf '%s\n' "$$CLOCK_MUX_CUT" > $(EQUIV_DIR)/cut.awk
-	cd $(EQUIV_DIR) && for design in in/reference.v netlist.v in/hints/*.v; do \
-	  awk -v muxes='$(CLOCK_MUXES)' -v cell=$(CLOCK_MUX_CELL) -f cut.awk $$design $$design > $$design.cut || exit 1; \
+# equivalence_of NETLIST,SOURCES,SYNTHESIS,FOLDER: NETLIST against the RTL of the
+# copy SOURCES (whose rtl/files.f lists it), with the build's defines and the
+# register hints of the synthesis in SYNTHESIS, in the work folder FOLDER. The
+# reference leaves out scan_out, and a copy of the netlist turns it into a wire,
+# because the RTL ties it low and the chains drive it.
+equivalence = $(call equivalence_of,$(1),.,$(SYNTH_DIR),$(EQUIV_DIR))
+define equivalence_of
+	rm -rf $(4) && mkdir -p $(4)/in
+	cd $(2) && $(SYNTH_TOOL) ref --top fuling_frm $(addprefix --lib ,$(EQUIV_LIBRARY)) \
+	  --remove-port scan_out $(addprefix -D ,$(RTL_DEFINES)) \
+	  -o $(4)/in/reference.v $$(sed -e 's:#.*::' rtl/files.f) > $(4)/reference.log 2>&1
+	awk -f flow/strip_scan_out.awk $(1) > $(4)/netlist.v
+	cp -r $(3)/hints $(4)/in/hints
+	printf '%s\n' "$$CLOCK_MUX_CUT" > $(4)/cut.awk
+	cd $(4) && for design in in/reference.v netlist.v in/hints/*.v; do \
+	  awk -v muxes='$(CLOCK_MUXES)' -v cell='$(CLOCK_MUX_CELL)' -f cut.awk $$design $$design > $$design.cut || exit 1; \
 	done
-	cd $(EQUIV_DIR) && mv netlist.v.cut in/netlist.v && rm netlist.v && \
+	cd $(4) && mv netlist.v.cut in/netlist.v && rm netlist.v && \
 	  for design in in/reference.v in/hints/*.v; do mv $$design.cut $$design; done
 	printf '%s\n' \
 	  "input_paths:" \
@@ -106,9 +115,9 @@ define equivalence
 	  "clock_gates: as_enables" \
 	  "hints: ['in/hints']" \
 	  "threads: 4" \
-	  "budget_wall_s: 1500" \
+	  "budget_wall_s: $(EQUIV_BUDGET)" \
 	  "report_json: report.json" \
-	  > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && timeout 1800 $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
+	  $(EQUIV_EXTRA) > $(4)/job.yaml
+	cd $(4) && timeout $$(( $(EQUIV_BUDGET) + 300 )) $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -5 equiv.log; exit $$status
 endef
