@@ -182,6 +182,22 @@ equiv: $(RESULTS)/3_3_place_gp.v
 $(RESULTS)/3_3_place_gp.v:
 	$(MAKE) ci-flow
 
+# Equivalence of each build's final netlists: the base with the released RTL,
+# and the metal revision with the patched RTL. The metal revision keeps the
+# base's cells and names, so the base synthesis gives the register hints.
+.PHONY: equiv-final equiv-eco
+equiv-final: $(RESULTS)/6_final.def
+	$(call equivalence_of,$(RESULTS)/6_final.v,.,$(SYNTH_DIR),$(realpath build)/equiv-final-$(BUILD))
+
+# The base synthesis's hints leave the three read data bits that the metal
+# revision rewires to the search, which has found no relation between the
+# registers so far, with the reset named or not. The target fails until it
+# does (README, Closed and open).
+equiv-eco: EQUIV_EXTRA = "reset: {core_rst_n: 0, lane0_rst_n: 0, lane1_rst_n: 0, lane2_rst_n: 0, lane3_rst_n: 0}" \
+  "reset_cycles: 4"
+equiv-eco: metal-eco eco-source
+	$(call equivalence_of,$(CURDIR)/$(ECO_RESULTS)/6_final.v,$(ECO_SOURCE),$(CURDIR)/$(SYNTH_DIR),$(realpath build)/equiv-eco-$(BUILD))
+
 # Checks on every landing
 # The function checks and the layout checks run side by side.
 CI_OUT := build/ci
