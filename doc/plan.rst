@@ -660,6 +660,13 @@ was. The ECO has its own sign-off configuration with the same limits, a
 frozen table on the base and goals of no added, removed, moved or resized
 cell.
 
+Timing fixes go onto spares as well. The four-instance base has one scan hop
+under the flow's 10 ps hold target at FF in sign-off (+8.2 ps, from instance
+3's gearbox into instance 1's), so its ECO puts the spare BUFx4f nearest the
+capture flop between the hop's launch output and the scan input. The buffer
+keeps the chain's polarity. The hops of a build that need this are listed in
+``eco/hold-BUILD.txt``, and the default build has none.
+
 Verification
 ============
 

@@ -6,7 +6,11 @@ ECO_SOURCE = build/eco/src
 ECO_PATCHES = eco/rtl.patch eco/bench.patch
 ECO_SYNTH_DIR = build/eco/synth-$(INSTANCES)
 ECO_RESULTS = $(FLOW_DIR)/results/asap7/fuling_frm/eco
-ECO_ORFS = $(ORFS) FLOW_VARIANT=eco ECO_SCAN_LISTING_IN=$(CURDIR)/$(RESULTS)/scan_chains.txt
+# Scan hops that the ECO mends for hold, one capture register a line, where the
+# build has a list
+ECO_HOLD_LIST = $(wildcard eco/hold-$(BUILD).txt)
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco ECO_SCAN_LISTING_IN=$(CURDIR)/$(RESULTS)/scan_chains.txt \
+  ECO_HOLD_LIST=$(if $(ECO_HOLD_LIST),$(CURDIR)/$(ECO_HOLD_LIST))
 ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
@@ -32,7 +36,7 @@ $(ECO_SYNTH_DIR)/fuling_frm.v: build/eco/source.sha
 metal-eco: $(ECO_RESULTS)/6_final.gds
 
 $(STAMPS)/metal_eco.sha: $(RESULTS)/6_final.def FORCE
-	$(call content_stamp,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/scan_chains.txt eco/metal_eco.tcl eco/find_nets.py flow/config.mk,$(SETTINGS))
+	$(call content_stamp,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/scan_chains.txt eco/metal_eco.tcl eco/find_nets.py $(ECO_HOLD_LIST) flow/config.mk,$(SETTINGS) hold list $(ECO_HOLD_LIST))
 
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/metal_eco.sha
 	rm -rf $(ECO_RESULTS) $(FLOW_DIR)/logs/asap7/fuling_frm/eco $(FLOW_DIR)/reports/asap7/fuling_frm/eco

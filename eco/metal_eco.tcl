@@ -327,6 +327,40 @@ if {[string match INV* [[$bit1_driver getMaster] getName]]} {
   rewire $read_bit1 D $read_1
 }
 
+# Hold fixes
+# A scan hop of the build's list, whose hold at FF misses the flow's 10 ps
+# target in sign-off, takes the spare buffer nearest its capture flop between
+# the launch flop's output and the scan input. The buffer keeps the chain's
+# polarity, and the hop's setup has most of a cycle to spare.
+if {$::env(ECO_HOLD_LIST) ne ""} {
+  set channel [open $::env(ECO_HOLD_LIST)]
+  set hold_lines [split [read $channel] \n]
+  close $channel
+  foreach line $hold_lines {
+    set name [string trim $line]
+    if {$name eq "" || [string match "#*" $name]} continue
+    set capture [$block findInst $name]
+    if {$capture eq "NULL"} {
+      error "ECO: no register $name for a hold fix"
+    }
+    set hop [pin_net $capture SI]
+    set launch ""
+    foreach iterm [$hop getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set launch $iterm
+      }
+    }
+    if {$launch eq "" || [[$launch getMTerm] getName] ni {Q QN}} {
+      error "ECO: the scan input of $name is not driven by a register"
+    }
+    set delay [take_spare buf [middle $capture] "hold delay of [$capture getName]/SI"]
+    set delayed [eco_net "eco_hold_[llength $::spare_taken]"]
+    rewire $delay A $hop
+    rewire $delay Y $delayed
+    rewire $capture SI $delayed
+  }
+}
+
 # Routing
 # Only the touched nets lose their wires. The router may move a few neighbours
 # to clear its violations, and the record lists them. More than 20, or a
