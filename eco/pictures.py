@@ -313,7 +313,8 @@ class Revision:
             if design.cells[spare][0] != master:
                 raise InputError(f"{record.path} gives {spare} as a {master}, {design.path} as a "
                                  f"{design.cells[spare][0]}")
-            self.functions[spare] = function
+            # The record writes instance names with the database's escapes
+            self.functions[spare] = function.replace("\\", "")
         self.touched = sorted({self.cluster_of(spare) for spare in self.functions})
 
         # Connections, checked against the DEF's nets
