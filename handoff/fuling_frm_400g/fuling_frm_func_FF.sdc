@@ -6,7 +6,7 @@
 #
 #   clock            early      late      mean    source            register
 #                                                  early      late
-#   core_clk      181.1060  214.9935  198.0498    0.0000    0.0000  u_interleaver.g_instance[2].u_gearbox.take[81]$_DFF_P_/CLK
+#   core_clk      181.1060  214.9935  198.0501    0.0000    0.0000  u_interleaver.g_instance[2].u_gearbox.take[81]$_DFF_P_/CLK
 #   rxclk0         63.1559   76.0795   69.6181    0.0000    0.0000  u_receiver0.in_data[102]$_DFF_P_/CLK
 #   rxclk1         64.6813   77.7311   71.2077    0.0000    0.0000  u_receiver1.word_previous[117]$_DFFE_PP_/CLK
 #   rxclk2         66.9484   80.2563   73.6016    0.0000    0.0000  u_receiver2.aligned_shift[1]$_DFF_P_/CLK

@@ -6,7 +6,7 @@
 #
 #   clock            early      late      mean    source            register
 #                                                  early      late
-#   core_clk      223.2168  264.5844  243.9004    0.0000    0.0000  u_interleaver.g_instance[1].u_assembler.u_queue.bank[0][1][28]$_DFFE_PP_/CLK
+#   core_clk      223.2168  264.5844  243.9007    0.0000    0.0000  u_interleaver.g_instance[1].u_assembler.u_queue.bank[0][1][28]$_DFFE_PP_/CLK
 #   rxclk0         77.6980   95.3963   86.5483    0.0000    0.0000  u_lane_buffer0.u_marker_loss_sync.event_toggle$_SDFFE_PP0P_/CLK
 #   rxclk1         79.3051   97.2309   88.2673    0.0000    0.0000  u_receiver1.aligned_data[29]$_DFF_P_/CLK
 #   rxclk2         82.9426  100.9745   91.9591    0.0000    0.0000  u_receiver2.in_data[122]$_DFF_P_/CLK
