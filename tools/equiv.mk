@@ -121,3 +121,24 @@ define equivalence_of
 	cd $(4) && timeout $$(( $(EQUIV_BUDGET) + 300 )) $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -5 equiv.log; exit $$status
 endef
+
+# Job lines that name the resets, for a netlist whose registers the search must
+# relate from a known state
+EQUIV_RESET_LINES = "reset: {core_rst_n: 0, lane0_rst_n: 0, lane1_rst_n: 0, lane2_rst_n: 0, lane3_rst_n: 0}" \
+  "reset_cycles: 4"
+
+# equivalence_must_differ NETLIST,SOURCES,SYNTHESIS,FOLDER: the same check on a
+# netlist known to differ from the RTL; it passes only on the tool's verdict of
+# a difference (exit 1), never on a pass, a crash or no answer.
+define equivalence_must_differ
+	@status=0; $(MAKE) --no-print-directory equiv-job NETLIST=$(1) EQUIV_SOURCES=$(2) \
+	  EQUIV_SYNTHESIS=$(3) EQUIV_FOLDER=$(4) > $(4).log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "$(4): passed, but the netlist differs"; exit 1; \
+	elif [ $$status -eq 2 ] && grep -q 'Verdict: NOT EQUIVALENT' $(4)/equiv.log; then \
+	  echo "$(4): a difference found, as it should be"; grep -m1 Verdict $(4)/equiv.log; \
+	else tail -n 5 $(4).log; echo "$(4): failed without a difference"; exit 1; fi
+endef
+
+.PHONY: equiv-job
+equiv-job:
+	$(call equivalence_of,$(NETLIST),$(EQUIV_SOURCES),$(EQUIV_SYNTHESIS),$(EQUIV_FOLDER))
