@@ -189,12 +189,17 @@ $(RESULTS)/3_3_place_gp.v:
 equiv-final: $(RESULTS)/6_final.def
 	$(call equivalence_of,$(RESULTS)/6_final.v,.,$(SYNTH_DIR),$(realpath build)/equiv-final-$(BUILD))
 
+# The metal revision's netlist against the released RTL must fail with a
+# difference, which shows that the base's check can see one.
+.PHONY: equiv-selftest
+equiv-selftest: metal-eco
+	$(call equivalence_must_differ,$(CURDIR)/$(ECO_RESULTS)/6_final.v,.,$(SYNTH_DIR),$(realpath build)/equiv-selftest-$(BUILD))
+
 # The base synthesis's hints leave the three read data bits that the metal
 # revision rewires to the search, which has found no relation between the
 # registers so far, with the reset named or not. The target fails until it
 # does (README, Closed and open).
-equiv-eco: EQUIV_EXTRA = "reset: {core_rst_n: 0, lane0_rst_n: 0, lane1_rst_n: 0, lane2_rst_n: 0, lane3_rst_n: 0}" \
-  "reset_cycles: 4"
+equiv-eco: EQUIV_EXTRA = $(EQUIV_RESET_LINES)
 equiv-eco: metal-eco eco-source
 	$(call equivalence_of,$(CURDIR)/$(ECO_RESULTS)/6_final.v,$(ECO_SOURCE),$(CURDIR)/$(SYNTH_DIR),$(realpath build)/equiv-eco-$(BUILD))
 
