@@ -51,11 +51,11 @@ fuling_frm_400g-eco,core_area_um2,39880.5
 fuling_frm_400g-eco,die_area_um2,41109.9
 fuling_frm_400g-eco,excepted_endpoints,612
 fuling_frm_400g-eco,exceptions,10
-fuling_frm_400g-eco,hold_slack_ns,0.008167
+fuling_frm_400g-eco,hold_slack_ns,0.011719
 fuling_frm_400g-eco,max_delays_ns,0.6
 fuling_frm_400g-eco,period_ns,0.914
-fuling_frm_400g-eco,power_mw,120.917
-fuling_frm_400g-eco,setup_slack_ns,0.046648
+fuling_frm_400g-eco,power_mw,120.918
+fuling_frm_400g-eco,setup_slack_ns,0.047551
 fuling_frm_400g-eco,synth_cells,63378
 fuling_frm_400g-eco,timed_endpoints,98970
-fuling_frm_400g-eco,wire_length_um,772656
+fuling_frm_400g-eco,wire_length_um,772671
