@@ -33,6 +33,14 @@ run  instances  RTL      stage       WNS (ps)  TNS  hold ps  overflow           
 21   3          f54b790  sign-off    +67.4     0    +12.3    297 edges, free           0    11,971
 21   4          f54b790  sign-off    +60.9     0    +11.8    100 edges, free           0    14,343
 22   3          f54b790  sign-off    +65.2     0    +12.0    264 edges, free           0    12,041
+23   3          f54b790  GDS, ECO    +52.3     0    +12.1    --                        0    --
+24   4          f54b790  GDS         +40.2     0    +8.8     --                        0    --
+25   3, 4       f54b790  GDS         +82.6     0    +10.3    --                        0    --
+26   3          f54b790  sign-off    +68.5     0    +12.2    224 edges, free           0    12,047
+26   4          f54b790  GDS, ECO    +39.3     0    +12.7    --                        0    --
+27   4          f54b790  GDS, ECO    +40.5     0    +12.1    --                        0    --
+28   4          f54b790  GDS, ECO    +55.0     0    +8.7     --                        0    --
+29   4          f54b790  sign-off    +48.9     0    +8.2     71 edges, free            0    14,419
 ===  =========  =======  ==========  ========  ===  =======  ========================  ===  ==========
 
 (1) before the clock tree, on macro inputs only. (2) design area with the macros.
@@ -48,3 +56,8 @@ Runs 14 to 22, release 1.1, are in "Clock gating". They run the gated netlists o
 RTL, runs 14 to 20 on 4 to 6 threads. Run 20's figures are those of the default build in sign-off's
 slack check. Run 21 of the default build failed its whole sign-off run on
 the slew of the scan enable tree alone, and run 22 is its repeat with that tree rebuilt.
+Runs 23 to 29, release 1.2, are in "Spare cells and the metal revision". They add the spares
+and the planned scan enable tree to the same netlists, and run 25 gives the worse build's
+figures. Runs 26 (default) and 29 (four instances) are the 1.2 base layouts, and their
+figures are those of the base's whole release run. The metal revision on each final database
+is in the same record.
