@@ -14,7 +14,7 @@ DRC_WINDOW_LAYERS = 21/0 25/0 35/0 45/0
 DRC_EARLIER_fuling_frm = 1=build/signoff-eco
 DRC_SEEDS_fuling_frm = 2 3
 DRC_EARLIER_fuling_frm_400g = 1=build/signoff-eco-400g
-DRC_SEEDS_fuling_frm_400g = 2
+DRC_SEEDS_fuling_frm_400g = 2 3
 DRC_BUILDS ?= fuling_frm fuling_frm_400g
 
 drc_draws = $(DRC_EARLIER_$(1)) $(foreach seed,$(DRC_SEEDS_$(1)),$(seed)=build/drc/$(1)-eco-seed$(seed))
