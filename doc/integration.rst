@@ -10,17 +10,14 @@ edge. Nothing is on the east edge. The behaviour at the ports is given in the Fu
 interface specification, and the floorplan, budgets and clock trees in the Fuling-FRM plan.
 
 Two builds are handed off as production blocks, and every figure below names the build and
-the run it comes from. Release 1.1 clocks most core register banks through gates that
-synthesis infers (Clock gates) and gives both builds new, smaller layouts. The function, the
-ports and the pin order are those of release 1.0, but the pins stand at new places.
+the run it comes from. Release 1.2 hands off the metal revision of each build: the base layout
+carries spare cells (Spare cells), and an ECO on them raises ID to 0x46524D02 and adds the
+STICKY[12] configuration error flag, in metal only. The ports, the pin order and the pin
+places are those of release 1.1, whose clock gating the base keeps (Clock gates). Figures of
+release 1.1's layouts, runs 22 and 21, are marked as such where they were not made again.
 
-Both layouts, run 22 of the default build and run 21 of the 400G build, passed their whole
-sign-off runs with the release bars (SIGNOFF PASS) and the project's own checks. The default
-build's run 21 had failed its run on the slew limit alone, at 30 scan enable pins of the
-configuration registers (up to 376 ps at SS against 320 ps), because the functional
-constraints hold ``scan_en`` at 0 and the repairs never saw its tree. Run 22 repeats run 21
-with that tree rebuilt before global routing, and keeps its pins, supply straps and clock
-gates.
+The base layouts, run 26 of the default build and run 29 of the 400G build, and their metal
+revisions passed their whole sign-off runs with the release bars and the project's own checks.
 
 ==========================  ===============================  ===============================
                             ``fuling_frm`` (default)         ``fuling_frm_400g``
@@ -31,11 +28,14 @@ scan chains                 16 (4 lane, 12 core)             18 (4 lane, 14 core
 die (um)                    260.28 x 130.14                  286.74 x 143.37
 cells after synthesis       53,683                           63,434
 inferred clock gates        466, on 9,877 flops              611, on 13,004 flops
-layout                      run 22                           run 21
-whole sign-off run          ``build/signoff-whole``          ``build/signoff-whole-400g``
+spare clusters              42                               46
+layout                      run 26 and its ECO               run 29 and its ECO
+whole sign-off runs         ``build/signoff-whole`` (base),  ``build/signoff-whole-400g``,
+                            ``build/signoff-eco`` (ECO)      ``build/signoff-eco-400g``
 ==========================  ===============================  ===============================
 
-Runs 14 to 21 are recorded in "Clock gating". A group that must carry 400G needs
+Runs 14 to 22 are recorded in "Clock gating", runs 23 to 29 in "Spare cells and the metal
+revision". A group that must carry 400G needs
 ``fuling_frm_400g``, because the default build has no 400G mode. The two builds have the same
 ports apart from the width of ``scan_in`` and ``scan_out``, and the same pin order, but the
 pins stand at different places (Pins).
@@ -53,15 +53,15 @@ to that arrival at each corner. Sign-off measures it on its own extracted parasi
 ===================================  ==============  ===================
 core_clk at the port registers (ps)  ``fuling_frm``  ``fuling_frm_400g``
 ===================================  ==============  ===================
-mean arrival, SS                     326.1           323.4
-mean arrival, TT                     244.3           243.7
-mean arrival, FF                     197.9           197.9
-largest offset from the mean         13.1 (SS)       8.4 (SS)
+mean arrival, SS                     331.6           328.2
+mean arrival, TT                     247.6           247.4
+mean arrival, FF                     199.9           201.3
+largest offset from the mean         11.9 (SS)       9.5 (SS)
 ===================================  ==============  ===================
 
-The arrivals come from each build's whole sign-off run (``clocks`` check,
-``port_skew`` items of mode ``func``), over 577 port registers in the default build and 581 in
-the 400G build. Sign-off allows an offset of at most 45.7 ps.
+The arrivals come from the release sign-off run of each build's metal revision (``clocks``
+check, ``port_skew`` items of mode ``func``), over 577 port registers in the default build and
+581            in the 400G build. Sign-off allows an offset of at most 45.7 ps.
 
 The tree as a whole must lie inside the window of 300 to 350 ps at SS with at most 80 ps of
 skew, each clock pin taken at its nominal arrival (midway between the early and late
@@ -69,20 +69,21 @@ analyses). The clock pins are those of every flop, behind a clock gate or not, a
 SRAM macros. The gates' own clock pins are not counted. The nominal arrivals at SS are these:
 
 ==========================  ===============================  ===============================
-core_clk tree, nominal, SS  ``fuling_frm`` (run 22)          ``fuling_frm_400g`` (run 21)
+core_clk tree, nominal, SS  ``fuling_frm`` (run 26, ECO)     ``fuling_frm_400g`` (run 29, ECO)
 ==========================  ===============================  ===============================
-on sign-off's parasitics    309.2 to 340.8 ps, mean 326.1,   312.3 to 342.7 ps, mean 323.4,
-                            skew 31.6 ps                     skew 30.4 ps
-on the flow's parasitics    306.0 to 335.4 ps, skew 29.4 ps  306.8 to 338.0 ps, skew 31.2 ps
-clock pins                  16,238                           20,445
+on sign-off's parasitics    317.8 to 345.4 ps, mean 331.6,   318.7 to 340.8 ps, mean 328.2,
+                            skew 27.6 ps                     skew 22.2 ps
+on the flow's parasitics    313.9 to 342.0 ps, skew 28.1 ps  313.8 to 336.8 ps, skew 23.0 ps
+clock pins                  16,239                           20,446
 ==========================  ===============================  ===============================
 
-The figures on the flow's parasitics are the tree check of each run (``make check-trees``).
-Those on sign-off's parasitics were read for these notes with the same tree check on the SS
-parasitics of each build's whole sign-off run, which is how ``make clock-table`` makes the
-clock table of the hand-off, and they equal that table. The standalone constraints of the hand-off are written on the flow's
-parasitics, so their arrivals are a few ps earlier than sign-off's (322.4 ps mean for the
-default build at SS). The Hand-off document, section "Standalone constraints", gives the
+The figures on the flow's parasitics are the tree check of each metal revision (``make
+check-trees``). Those on sign-off's parasitics are the clock table of the hand-off, which
+``make clock-table`` makes with the same tree check on the SS parasitics of a sign-off run of
+the metal revision. The metal revision's STICKY[12] flop is the one clock pin that the base
+layout lacks. The standalone constraints of the hand-off are written on the flow's
+parasitics, so their arrivals are a few ps earlier than sign-off's (329.3 ps against 331.6 ps
+for the default build at SS). The Hand-off document, section "Standalone constraints", gives the
 reason and the size of the difference.
 
 Lane clocks
@@ -100,17 +101,17 @@ about equal to the rx insertion at FF to meet hold (Fuling-FRM plan, Timing budg
 ===========================================  ======  ======  ======  ======
 mean arrival at the port registers, SS (ps)  rxclk0  rxclk1  rxclk2  rxclk3
 ===========================================  ======  ======  ======  ======
-``fuling_frm``, run 22 sign-off              121.6   119.2   126.2   131.4
-``fuling_frm_400g``, run 21 sign-off         120.4   124.3   128.0   172.3
+``fuling_frm``, run 26 ECO sign-off          115.5   120.3   124.5   128.3
+``fuling_frm_400g``, run 29 ECO sign-off     116.0   117.7   123.1   127.6
 ===========================================  ======  ======  ======  ======
 
-At FF the means are 70.7 to 76.2 ps (default) and 71.0 to 74.9 ps (400G), apart from rxclk3
-of the 400G build at 100.7 ps. That tree is the deepest of the lane trees, and lane 3 has the
-400G build's worst lane input setup. On the default build (run 22) the worst lane input path
-has +313.9 ps of setup slack at SS and +37.6 ps of hold slack at FF, and on the 400G build
-+236.1 ps and +39.0 ps. These slacks come from our own timing sessions on the SS and FF
-parasitics of each build's sign-off run, set up as for the worst-path excerpts
-(``make paths``).
+At FF the means are 68.4 to 74.9 ps (default) and 69.5 to 74.4 ps (400G). In release 1.1 the
+400G build's rxclk3 tree was about 40 ps deeper than the others, because lane 3's reset
+handshake registers had been placed in lane 1's channel. A placement region now keeps them
+beside lane 3. On the default build the worst lane input path has +313.9 ps of setup slack
+at SS and +38.8 ps of hold slack at FF, and on the 400G build +327.8 ps and +34.7 ps. These
+slacks are those of the worst-path excerpts (``make paths``), taken from the sign-off run of
+each metal revision or from our own timing sessions on its SS and FF parasitics.
 
 Scan clock
 ----------
@@ -125,8 +126,9 @@ Pins
 Every signal pin is a 0.024 x 0.084 um shape, on M4 on the west edge and on M5 on the north
 and south edges. The positions below are pin centres along the edge, measured from the die's
 south-west corner (x on the north and south edges, y on the west edge), in um. They were read
-from the final DEF of each build (run 22 and run 21), and run 22 left every pin of run 21 in
-place. Every bus runs with bit 0 at the low end, west or south.
+from the final DEF of each build in release 1.1 (run 22 and run 21). The base layouts of
+release 1.2 have the same pins (the pin sections of the final DEFs are identical), and the
+metal revision moves none. Every bus runs with bit 0 at the low end, west or south.
 
 West edge, from south to north:
 
@@ -255,13 +257,17 @@ Registers.
 ================  ==============  ==============================================================
 register          address         use in integration
 ================  ==============  ==============================================================
-ID, INFO          0x000, 0x004    INFO[2:0] is the instance count, INFO[15:8] the scan chains
+ID, INFO          0x000, 0x004    ID 0x46524D02 in the metal revision of 1.2 (0x46524D01 in
+                                  the base layers), INFO[2:0] the instance count, INFO[15:8]
+                                  the scan chains
 CONTROL           0x010           modulation: 0 200G, 1 300G, 2 400G (400G build only)
 RESTART           0x014           write 1 to load CONTROL, the slot map and the lane map
 SLOT_MAP0 to 2    0x020 to 0x028  80 equipped-slot bits, at most 20 per active instance
 LANE_MAP          0x030           physical lane of each logical lane
 STATUS            0x040           [3:0] lane locked, [4] aligned, [5] primed, [9:8] modulation
-STICKY            0x044           fault flags, cleared by writing ones
+STICKY            0x044           fault flags, cleared by writing ones; in the metal revision
+                                  STICKY[12] flags every request answered with a non-zero
+                                  status
 counters          0x050 to 0x074  slips, marker losses and deskew errors (16-bit, saturating),
                                   cleared by a write of 1 to COUNTER_CLEAR (0x074)
 ================  ==============  ==============================================================
@@ -282,7 +288,8 @@ The block has five active-low resets on the west edge, ``core_rst_n`` and ``lane
 ``lane3_rst_n``. They are independent and may be asserted and released in any order. Each
 enters only its own reset synchronizer, and is timed with a 600 ps maximum delay
 and no hold check, so they can come from any clock domain of the parent. Sign-off's recovery
-checks pass with at least +186.1 ps (default, run 22) and +356.9 ps (400G, run 21) at SS.
+checks pass with at least +307.8 ps (default) and +406.7 ps (400G) at SS, on the release runs
+of the metal revisions.
 
 ``core_rst_n`` passes a two-stage synchronizer on ``core_clk`` that synchronizes both assertion
 and release, because its output also gates ``cfg_req_ready``, ``cfg_rsp_valid`` and
@@ -345,10 +352,10 @@ enable share of fuling_frm and of fuling_frm_400g. The final layouts have the sa
 on as many flops.
 
 Every gate is placed beside its bank. The distance from a gate to the middle of its flops is
-1.4 um at the median in both builds, and 90% of the gates lie within 2.4 um (default) and
-2.3 um (400G). The few far ones serve spread banks of the configuration unit, at most 52.1 um
-(default) and 49.2 um (400G) away (``make gate-placement`` on the final database of run 22
-and run 21).
+1.4 um at the median in both builds, and 90% of the gates lie within 2.5 um (default) and
+2.4 um (400G). The few far ones serve spread banks of the configuration unit, at most 40.3 um
+(default) and 48.1 um (400G) away (``make gate-placement`` on the final database of each
+metal revision).
 
 The integration must take four things into account:
 
@@ -377,17 +384,25 @@ Every flop but the 18 of the reset synchronizers is a scan flop. Each lane has o
 own clock, and the core has the rest. No chain crosses a clock domain, so there are no lockup
 latches. The chain lengths were counted by the chain check (``make check-floorplan``) and
 confirmed by the scan shift simulation, which shifted a pattern through every chain of the
-final netlist of each build's layout, run 22 and run 21 (``make check-scan-sim``).
+final netlist of each build's metal revision, on runs 26 and 29 (``make check-scan-sim``).
 
 ==================  ==================================  ==================================
-                    ``fuling_frm`` (run 22)             ``fuling_frm_400g`` (run 21)
+                    ``fuling_frm`` (run 26)             ``fuling_frm_400g`` (run 29)
 ==================  ==================================  ==================================
 lane chains 0 to 3  724 flops each, one per lane clock  724 flops each, one per lane clock
 core chains         12 (chains 4 to 15), 1,351 or       14 (chains 4 to 17), 1,458 or
                     1,352 flops                         1,459 flops
-scan flops          19,113                              23,319
+scan flops          19,114 (19,113 in the base layers)  23,320 (23,319 in the base layers)
+chain of the flag   chain 4, 1,351 flops in the base    chain 4, 1,458 flops in the base
+                    layers, 1,352 in the metal          layers, 1,459 in the metal
+                    revision                            revision
 load at 100 MHz     1,352 shifts, 13.52 us              1,459 shifts, 14.59 us
 ==================  ==================================  ==================================
+
+The metal revision's STICKY[12] flag is a scan flop right behind ``u_config.sticky_write`` on
+chain 4, so that chain is one flop longer than in the base layers and its inversion parity
+flips. The chain listing of the metal revision is in the hand-off (``scan_chains.txt``), and a
+tester must take it, not the base's. The spare flops that the ECO left are on no chain.
 
 For shift, set ``scan_mode`` = 1 and ``scan_en`` = 1 and clock ``scan_clk`` at 10 ns.
 ``scan_mode`` selects ``scan_clk`` at all five clock muxes, and ``scan_en`` selects each flop's
@@ -413,16 +428,45 @@ in each chain is the netlist's own, from ``scan_in`` through the SI pins.
 
 In shift every port has a budget of 0 to 3,000 ps on its domain's shift clock, counted as in
 the functional mode from the clock's mean arrival at the port registers. Because ``scan_clk``
-crosses the die from the west edge to each mux, that arrival at SS is 404.7 ps for the core
-and 270.5 to 441.1 ps for the lanes in the default build, and 370.1 ps and 234.8 to 467.7 ps
-in the 400G build (whole sign-off runs, mode ``shift``). In the functional mode
+crosses the die from the west edge to each mux, that arrival at SS is 394.3 ps for the core
+and 247.1 to 432.1 ps for the lanes in the default build, and 415.8 ps and 281.0 to 474.4 ps
+in the 400G build (release sign-off runs of the metal revisions, mode ``shift``). In the functional mode
 ``scan_in`` and ``scan_out`` are timed on their chain's clock against budgets of 0 to 200 ps,
 so a parent that reuses these pins must keep to them.
+
+Spare cells
+===========
+
+Both builds carry spare clusters on a grid of at most 30 um over the core (Fuling-FRM plan,
+Spare cells), for a later metal-only fix. The metal revision of release 1.2 took 12 spares in
+the default build and 15 at four instances, one of them a buffer that mends a scan hop's hold.
+These are left:
+
+=========================  ================  ===================
+spare cell                 ``fuling_frm``    ``fuling_frm_400g``
+=========================  ================  ===================
+clusters                   42                46
+``SDFHx1`` scan flop       83                91
+``NAND2xp5``               81                89
+``NOR2xp33``               83                91
+``AND2x2``                 41                45
+``OR2x2``                  40                43
+``NOR3xp33``               41                45
+``AOI21xp5``               41                45
+``OAI21xp5``               42                46
+``AOI22xp5``               42                46
+``XOR2xp5``                42                46
+``INVx1``                  83                90
+``BUFx4f``                 41                44
+=========================  ================  ===================
+
+Every spare input is tied low through its cluster's ``TIELOx1``, every output is open, and the
+spare flops' clocks are tied, so they draw leakage only.
 
 Power and IR drop
 =================
 
-Functional power comes from each build's whole sign-off run (run 22 and run 21), on the
+Functional power comes from the release sign-off run of each build's metal revision, on the
 testbench's workload run (every slot of the largest modulation, requests at the ceiling), at
 TT. The activity comes from a simulation without cell delays, so glitch power is left out.
 The static drop is sign-off's, with ideal supplies at the M7 straps and 3% (21 mV at 0.7 V)
@@ -432,11 +476,11 @@ allowed per rail.
 figure                           ``fuling_frm``   ``fuling_frm_400g``
 ===============================  ===============  ===================
 workload                         300G             400G
-power, func, TT                  108.5 mW         121.7 mW
-of which the SRAM macros         72.9 mW          79.0 mW
-static drop, VDD                 1.91% (13.4 mV)  2.38% (16.7 mV)
-static drop, VSS                 2.52% (17.6 mV)  2.10% (14.7 mV)
-power, shift, TT (our estimate)  15.4 mW          17.7 mW
+power, func, TT                  108.07 mW        120.92 mW
+of which the SRAM macros         72.96 mW         79.04 mW
+static drop, VDD                 2.11% (14.7 mV)  2.21% (15.4 mV)
+static drop, VSS                 2.21% (15.5 mV)  1.98% (13.9 mV)
+power, shift, TT (our estimate)  15.4 mW (1.1)    17.7 mW (1.1)
 ===============================  ===============  ===================
 
 The functional power now depends on the traffic. A gated bank is clocked only in the cycles in
@@ -448,8 +492,10 @@ receive 54% (default) and 50% (400G) of the clock edges, and in the 200G run 45%
 every register in every cycle, drew 122.6 mW and 140.0 mW on the same run.
 
 Sign-off measures power in the functional mode only, so the shift figures are our estimate,
-made for these notes with OpenSTA's ``report_power`` on each build's final netlist (run 22 and
-run 21) and the TT parasitics of its sign-off run, under the project's shift constraints. We
+made for these notes with OpenSTA's ``report_power`` on each build's final netlist of release
+1.1 (run 22 and run 21) and the TT parasitics of its sign-off run, under the project's shift
+constraints. It was not made again on the layouts of release 1.2, whose spare cells draw
+leakage only. We
 assumed that ``scan_clk`` runs at 100 MHz through all five trees, that the output of every scan
 flop and every SRAM macro changes in half the shift cycles (random fill), that ``scan_in`` does
 the same, and that the functional inputs and the reset synchronizers stand still. In shift
