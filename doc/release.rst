@@ -1,6 +1,113 @@
 =======================
-Fuling-FRM release 1.1
+Fuling-FRM release 1.2
 =======================
+
+Release 1.2 makes each build ready for late changes and makes the first one. Spare clusters
+on a grid of at most 30 um join the base layout of both builds, and the base's RTL and scripts
+are frozen with them. The metal revision then raises ID to 0x46524D02 and adds STICKY[12], a
+configuration error flag, by rewiring spare and tie cells of each build's routed database
+alone (Fuling-FRM plan, Spare cells and Metal revision). The base keeps the RTL, testbench and
+model of release 1.0 and the clock gating of release 1.1.
+
+===================  =========  ===============  ========================  ====================
+build                instances  die (um)         base layout               metal revision
+===================  =========  ===============  ========================  ====================
+``fuling_frm``       3          260.28 x 130.14  run 26, 42 spare clusters 12 spares, 30 nets
+``fuling_frm_400g``  4          286.74 x 143.37  run 29, 46 spare clusters 15 spares, 34 nets
+===================  =========  ===============  ========================  ====================
+
+The release runs were made from clean clones with an empty build folder, with the release
+bars: ``fuling_frm`` at commit b894e22 (``make signoff-fuling_frm``) and ``fuling_frm_400g`` at
+commit 1fea2c7 (``make -j2 signoff-build signoff-eco-build BUILD=fuling_frm_400g``). The
+commits between the two add the four-instance metal revision's record after its hold fix and
+one renewed hand-off view of that build. All four whole runs end in SIGNOFF PASS with the lock
+equal and nothing pending, the frozen check and its goals pass on both metal revisions, and
+the project's own checks pass on every layout (the run records, Spare cells and the metal
+revision, give the verdicts and the earlier attempts).
+
+Against release 1.1
+===================
+
+Each figure comes from the build's release runs ([S]), the clock table of the hand-off
+([H]) or Power by unit of BUILD ([P]). The release 1.1 figures are that release's runs 22
+and 21. A dash marks a figure that was not made for the base layout.
+
+``fuling_frm``:
+
+=======================================  ===============  ===============  ===============
+figure                                   1.1 (run 22)     1.2 base         1.2 ECO
+=======================================  ===============  ===============  ===============
+core_clk setup, SS [S]                   +65.2 ps         +68.5 ps         +68.1 ps
+hold, FF [S]                             +12.0 ps         +12.2 ps         +12.2 ps
+power on the workload, TT (e) [S]        108.5 mW         108.07 mW        108.07 mW
+power outside the macros [P]             35.6 mW          --               35.11 mW
+static IR drop, VDD / VSS (e) [S]        1.91% / 2.52%    2.11% / 2.21%    2.11% / 2.21%
+core_clk insertion, SS [H]               309.2-340.8 ps   --               317.8-345.4 ps
+worst Gray bus skew, SS [H]              29.3 ps          --               109.1 ps
+cells after synthesis [S]                53,683           53,683           53,646 (patched)
+cell area, final layout [S]              12,041.0 um2     12,047.0 um2     12,047.0 um2
+die area [S]                             33,872.8 um2     33,872.8 um2     33,872.8 um2
+spares used [S]                          --               --               12 of 672
+=======================================  ===============  ===============  ===============
+
+``fuling_frm_400g``:
+
+=======================================  ===============  ===============  ===============
+figure                                   1.1 (run 21)     1.2 base         1.2 ECO
+=======================================  ===============  ===============  ===============
+core_clk setup, SS [S]                   +60.9 ps         +48.9 ps         +47.6 ps
+hold, FF [S]                             +11.8 ps         +8.2 ps          +11.7 ps (e)
+power on the workload, TT (e) [S]        121.7 mW         120.92 mW        120.92 mW
+power outside the macros [P]             42.7 mW          --               41.88 mW
+static IR drop, VDD / VSS (e) [S]        2.38% / 2.10%    2.21% / 1.98%    2.21% / 1.98%
+core_clk insertion, SS [H]               312.3-342.7 ps   --               318.7-340.8 ps
+rxclk3 insertion, SS [H]                 up to 174.4 ps   --               126.3-129.1 ps
+worst Gray bus skew, SS [H]              62.3 ps          --               29.0 ps
+cells after synthesis [S]                63,434           63,434           63,378 (patched)
+cell area, final layout [S]              14,342.9 um2     14,419.5 um2     14,419.5 um2
+die area [S]                             41,109.9 um2     41,109.9 um2     41,109.9 um2
+spares used [S]                          --               --               15 of 736
+=======================================  ===============  ===============  ===============
+
+The four-instance base meets sign-off's hold limit but not the flow's 10 ps target on one scan
+hop (+8.2 ps), which its metal revision mends with a spare buffer. The [H] and [P] figures of
+that build come from the run that recorded its metal revision's figures, on the same layout.
+The setup slack of both builds is set by ``cfg_rsp_ready`` into the configuration response
+registers, an input whose budget the specification fixes.
+
+(e) rests on the SRAMs' typical-only views, so it is an estimate.
+
+The patch to the bench and model
+================================
+
+The metal revision's change to the released testbench and reference model is a patch
+(``eco/bench.patch``), applied with the RTL patch to a copy (``make eco-bench``). The model's
+ID becomes 0x46524D02 and it gains STICKY[12]. Every check of the released bench stays, and
+the one released check whose expected value changes is the STICKY read after the error
+statuses in the config run, which now expects bit 12. The new checks are:
+
+- each error kind sets STICKY[12], alone and between two clears: unknown address (read and
+  write), reserved opcodes 2 and 3, and writes of ID, STATUS and DESKEW_ERRORS,
+- answers with status 0 leave it alone, including a write of STICKY with bit 12 at 0, whether
+  the flag is clear or set,
+- a write of 1 clears it, and the write's response shows the cleared value, and a core reset
+  clears it,
+- it survives the two restarts of the config run and the six of the changes run,
+- back-to-back requests: errors in a row, an error read at once by the next STICKY read, a
+  clear right after an error, and the same with response stalls,
+- the other STICKY bits and their clears do not touch it, nor it them.
+
+On the base RTL the patched bench fails exactly its four runs that carry new checks, each on
+STICKY[12] or ID (``make eco-bench-base``), and all twelve runs pass on the patched RTL in both
+builds.
+
+What is open
+============
+
+The open items are listed in the README under "Closed and open".
+
+Release 1.1
+===========
 
 Release 1.1 lowers the power and area of both builds by clock gating, with the RTL, the
 testbench and the reference model of release 1.0 and therefore the same function at every
@@ -18,7 +125,7 @@ build                instances  line rate  scan chains  die (um)         layout
 ===================  =========  =========  ===========  ===============  ======
 
 What is closed
-==============
+--------------
 
 Each build's whole sign-off run with the release bars ends in SIGNOFF PASS in both modes and at
 every corner, with nothing pending, and reproduces the figures in ``runs/signoff.csv``. On the
@@ -51,7 +158,7 @@ chip team must know of the gates: ``scan_en`` must be 1 through every shift, a g
 reset only where its bank has a reset, and the block's power now follows its traffic.
 
 What is open
-============
+------------
 
 The open items are listed in the README under "Closed and open". The sign-off runs of this
 release were made in the working tree with the layouts' build folder, not from a clean clone.
@@ -74,7 +181,7 @@ build                instances  line rate  scan chains  die (um)         layout
 ``fuling_frm`` is the default build. A 400G group of the line side needs ``fuling_frm_400g``.
 
 What is closed
-==============
+--------------
 
 Each build's whole sign-off run with the release bars ends in SIGNOFF PASS in both modes and
 at every corner, with nothing pending, and reproduces the figures in ``runs/signoff.csv``. On
@@ -107,7 +214,7 @@ layout as the project's constraints do (``make check-handoff-sdc``, every slack 
 contract, configuration, reset, scan and power.
 
 What is open
-============
+------------
 
 - Hold at FF on ``fuling_frm_400g`` is +2.3 ps, on ``scan_in[0]`` into lane 0's first scan
   flop. It passes, with less margin than the flow's 10 ps target.
@@ -124,7 +231,7 @@ What is open
 - Power, IR drop and the slacks through the SRAM macros rest on their typical-only views.
 
 Rebuilding and hand-over
-========================
+------------------------
 
 From a clean checkout, with ``build/`` an empty folder or a link to one, ``make signoff`` lays
 out both builds from the RTL, writes their hand-off text views, and runs the whole sign-off
