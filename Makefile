@@ -9,12 +9,15 @@ THREADS := 8
 
 ifeq ($(BUILD),fuling_frm)
 INSTANCES := 3
+FLOW_SDC := constraints/fuling_frm_func.sdc
 RTL_DEFINES :=
 SYNTH_DIR := build/synth/instances-3
 FLOW_BASE := build/flow
 BUILD_SETTINGS :=
 else ifeq ($(BUILD),fuling_frm_400g)
 INSTANCES := 4
+# The layout is closed at the 1.25 GHz grade, which covers 914 ps too.
+FLOW_SDC := constraints/fuling_frm_fast_func.sdc
 RTL_DEFINES := FRM_INSTANCES=4 FRM_SCAN_CHAINS=18
 SYNTH_DIR := build/synth/fuling_frm_400g
 FLOW_BASE := build/flow-400g
@@ -34,6 +37,9 @@ else
 $(error BUILD is fuling_frm or fuling_frm_400g, not $(BUILD))
 endif
 FLOW_DIR := $(FLOW_BASE)$(if $(VARIANT),-$(VARIANT))
+# Sign-off level: the build's own, or fuling_frm_400g_fast on the four-instance layout
+LEVEL ?= $(BUILD)
+SIGNOFF_OUT ?= build/signoff-$(LEVEL)
 RESULTS := $(FLOW_DIR)/results/asap7/fuling_frm/base
 REPORTS := $(FLOW_DIR)/reports/asap7/fuling_frm/base
 LOGS := $(FLOW_DIR)/logs/asap7/fuling_frm/base
@@ -42,7 +48,7 @@ STAMPS := $(FLOW_DIR)/stamps
 include tools/tools.mk
 include tools/equiv.mk
 
-.PHONY: all synth floorplan place cts route final gds views ci-flow eco clean-flow equiv ci ci-function ci-function-400g ci-function-eco ci-function-eco-400g ci-layout signoff FORCE
+.PHONY: all synth floorplan place cts route final gds views ci-flow eco clean-flow equiv ci ci-function ci-function-400g ci-function-fast ci-layout signoff FORCE
 all: gds views
 
 # Content stamps
@@ -62,13 +68,13 @@ FLOORPLAN_SCRIPTS = flow/config.mk $(addprefix flow/,outline.tcl floorplan.tcl m
 PLACE_SCRIPTS = flow/config.mk $(addprefix flow/,pins.tcl placed.tcl spares.tcl scan_enable_tree.tcl place_report.tcl) $(wildcard flow/scan_stitch.tcl)
 CTS_SCRIPTS = flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_SCRIPTS = flow/config.mk flow/route_pre.tcl
-SETTINGS = $(BUILD_SETTINGS) $(FLOW_SETTINGS) THREADS=$(THREADS)
+SETTINGS = $(BUILD_SETTINGS) $(FLOW_SETTINGS) THREADS=$(THREADS) FLOW_SDC=$(FLOW_SDC)
 
 # Synthesis
 synth: $(SYNTH_DIR)/fuling_frm.v
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call content_stamp,$(RTL_SOURCES) tools/synth.tcl $(SDC_FILES),$(or $(RTL_DEFINES),no defines) $(shell $(TOOL_VERSIONS)))
+	$(call content_stamp,$(RTL_SOURCES) tools/synth.tcl $(SDC_FILES),$(or $(RTL_DEFINES),no defines) $(FLOW_SDC) $(shell $(TOOL_VERSIONS)))
 
 $(SYNTH_DIR)/fuling_frm.v: $(SYNTH_DIR)/inputs.sha
 	$(SYNTHESIZE)
@@ -77,7 +83,7 @@ $(SYNTH_DIR)/fuling_frm.v: $(SYNTH_DIR)/inputs.sha
 # The flow reads the synthesized netlist as it stands and never synthesizes.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
-	NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) $(BUILD_SETTINGS) $(FLOW_SETTINGS) \
+	NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) FLOW_SDC_FILE=$(CURDIR)/$(FLOW_SDC) $(BUILD_SETTINGS) $(FLOW_SETTINGS) \
 	-o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -88,7 +94,7 @@ $(STAMPS)/floorplan.sha: $(SYNTH_DIR)/fuling_frm.v FORCE
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/fuling_frm.v $(RESULTS)/1_2_yosys.v
-	echo "source $(CURDIR)/constraints/fuling_frm_func.sdc" > $(RESULTS)/1_2_yosys.sdc
+	echo "source $(CURDIR)/$(FLOW_SDC)" > $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	$(call check_constraints,$(LOGS)/1_synth.log)
 	$(ORFS) do-floorplan
@@ -146,7 +152,7 @@ $(RESULTS)/fuling_frm.lef: $(STAMPS)/views.sha
 ci-flow: $(SYNTH_DIR)/fuling_frm.v
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/fuling_frm.v $(RESULTS)/1_2_yosys.v
-	echo "source $(CURDIR)/constraints/fuling_frm_func.sdc" > $(RESULTS)/1_2_yosys.sdc
+	echo "source $(CURDIR)/$(FLOW_SDC)" > $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	$(call check_constraints,$(LOGS)/1_synth.log)
 	$(ORFS) do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -170,9 +176,6 @@ include flow/pictures.mk
 include signoff/report/report.mk
 include signoff/report/drc.mk
 include signoff/report/enable_share.mk
-include eco/eco.mk
-include eco/bench.mk
-include eco/pictures.mk
 include handoff/handoff.mk
 
 # Equivalence of the placed netlist with the RTL
@@ -182,35 +185,18 @@ equiv: $(RESULTS)/3_3_place_gp.v
 $(RESULTS)/3_3_place_gp.v:
 	$(MAKE) ci-flow
 
-# Equivalence of each build's final netlists: the base with the released RTL,
-# and the metal revision with the patched RTL. The metal revision keeps the
-# base's cells and names, so the base synthesis gives the register hints.
-.PHONY: equiv-final equiv-eco
+# Equivalence of each build's final netlist with the RTL
+.PHONY: equiv-final
 equiv-final: $(RESULTS)/6_final.def
 	$(call equivalence_of,$(RESULTS)/6_final.v,.,$(SYNTH_DIR),$(realpath build)/equiv-final-$(BUILD))
-
-# The metal revision's netlist against the released RTL must fail with a
-# difference, which shows that the base's check can see one.
-.PHONY: equiv-selftest
-equiv-selftest: metal-eco
-	$(call equivalence_must_differ,$(CURDIR)/$(ECO_RESULTS)/6_final.v,.,$(SYNTH_DIR),$(realpath build)/equiv-selftest-$(BUILD))
-
-# The base synthesis's hints leave the three read data bits that the metal
-# revision rewires to the search, which has found no relation between the
-# registers so far, with the reset named or not. The target fails until it
-# does (README, Closed and open).
-equiv-eco: EQUIV_EXTRA = $(EQUIV_RESET_LINES)
-equiv-eco: metal-eco eco-source
-	$(call equivalence_of,$(CURDIR)/$(ECO_RESULTS)/6_final.v,$(ECO_SOURCE),$(CURDIR)/$(SYNTH_DIR),$(realpath build)/equiv-eco-$(BUILD))
 
 # Checks on every landing
 # The function checks and the layout checks run side by side.
 CI_OUT := build/ci
 ci:
 	$(MAKE) -j3 ci-function ci-function-400g ci-layout
-	$(MAKE) eco-source
-	$(MAKE) -j2 ci-function-eco ci-function-eco-400g
-	$(MAKE) check-selftest report-selftest drc-selftest check-selftest-handoff eco-bench-base
+	$(MAKE) ci-function-fast
+	$(MAKE) check-selftest report-selftest drc-selftest check-selftest-handoff
 	$(MAKE) -f tests/cell_models.mk cell-model-case cell-model-case-selftest
 
 ci-function:
@@ -219,12 +205,9 @@ ci-function:
 ci-function-400g:
 	signoff run signoff/fuling_frm_400g.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function-400g
 
-# The metal revision's bench and model, on the patched copy
-ci-function-eco:
-	signoff run signoff/fuling_frm_eco.toml --only lock,design,bench --out $(CI_OUT)/function-eco
-
-ci-function-eco-400g:
-	signoff run signoff/fuling_frm_400g_eco.toml --only lock,design,bench --out $(CI_OUT)/function-eco-400g
+# The bench at the 1.25 GHz grade's core clock
+ci-function-fast:
+	signoff run signoff/fuling_frm_400g_fast.toml --only lock,design,bench --out $(CI_OUT)/function-fast
 
 ci-layout:
 	$(MAKE) ci-flow
@@ -232,26 +215,28 @@ ci-layout:
 	signoff run signoff/fuling_frm.toml --early $(RESULTS)/3_3_place_gp.def --out $(CI_OUT)/early
 	$(MAKE) check-floorplan check-util
 
-# Whole sign-off and the own checks on each build's base layout and on its
-# metal revision. Each build runs the two in turn, and make -j2 runs the
-# builds side by side, which is as many whole runs as the memory holds.
+# Whole sign-off and the own checks on each level
+# Both layouts and their hand-off views are built first. The three sign-off
+# runs then go side by side, which is as many whole runs as the memory holds.
+# The four-instance layout is signed off at both grades, and its own checks,
+# which read no clock period, run once.
 SIGNOFF_FLAGS ?=
-SIGNOFF_OUT = build/signoff-whole$(if $(filter fuling_frm_400g,$(BUILD)),-400g)
-SIGNOFF_ECO_OUT = build/signoff-eco$(if $(filter fuling_frm_400g,$(BUILD)),-400g)
-ECO_CHECKS_OUT = build/checks-eco$(if $(filter fuling_frm_400g,$(BUILD)),-400g)
-.PHONY: signoff-build signoff-eco-build signoff-fuling_frm signoff-fuling_frm_400g
-signoff: signoff-fuling_frm signoff-fuling_frm_400g
+.PHONY: signoff-layouts signoff-level signoff-fuling_frm signoff-fuling_frm_400g signoff-fuling_frm_400g_fast
+signoff:
+	$(MAKE) -j2 signoff-layouts-fuling_frm signoff-layouts-fuling_frm_400g
+	$(MAKE) -j3 signoff-fuling_frm signoff-fuling_frm_400g signoff-fuling_frm_400g_fast
+
+signoff-layouts-%:
+	$(MAKE) gds BUILD=$*
+	$(MAKE) -j4 handoff-text BUILD=$*
 
 signoff-fuling_frm signoff-fuling_frm_400g:
-	$(MAKE) signoff-build BUILD=$(@:signoff-%=%)
-	$(MAKE) signoff-eco-build BUILD=$(@:signoff-%=%)
+	$(MAKE) signoff-level BUILD=$(@:signoff-%=%)
 
-signoff-build: gds
-	signoff run signoff/$(BUILD).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
-	$(MAKE) check-trees check-gray check-slvt check-util check-floorplan check-scan-sim check-reset-x
+signoff-fuling_frm_400g_fast:
+	$(MAKE) signoff-level BUILD=fuling_frm_400g LEVEL=fuling_frm_400g_fast OWN_CHECKS=
 
-signoff-eco-build: metal-eco eco-synth handoff-text
-	signoff run signoff/$(BUILD)_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT)
-	$(MAKE) check-trees check-gray check-slvt check-scan-sim check-reset-x CHECKS_OUT=$(ECO_CHECKS_OUT) \
-	  CHECK_RESULTS=$(ECO_RESULTS)
-
+OWN_CHECKS ?= check-trees check-gray check-slvt check-util check-floorplan check-scan-sim check-reset-x
+signoff-level: gds handoff-text
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+	$(if $(OWN_CHECKS),$(MAKE) $(OWN_CHECKS))

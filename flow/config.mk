@@ -7,7 +7,7 @@ PROJECT_DIR := $(abspath $(FLOW_SCRIPTS)/..)
 export DESIGN_NAME = fuling_frm
 export DESIGN_NICKNAME = fuling_frm
 export PLATFORM = asap7
-export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/fuling_frm_func.sdc
+export FLOW_SDC_FILE ?= $(PROJECT_DIR)/constraints/fuling_frm_func.sdc
 export SDC_FILE = $(FLOW_SDC_FILE)
 
 # Libraries

@@ -1,8 +1,6 @@
 # Hand-off views of the selected build
 
-# The product of release 1.2 is the metal revision, so its views come from the
-# ECO's results.
-HANDOFF_RESULTS ?= $(ECO_RESULTS)
+HANDOFF_RESULTS ?= $(RESULTS)
 
 HANDOFF_OUT = build/handoff/$(BUILD)
 HANDOFF_WORK = build/handoff/work/$(BUILD)
@@ -14,7 +12,9 @@ HANDOFF_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 HANDOFF_STA = sta -threads $(HANDOFF_THREADS) -no_init -exit
 
 HANDOFF_CORNERS = SS TT FF
-HANDOFF_MODES = func shift
+# The four-instance build is handed over at both speed grades, and shift mode
+# serves both.
+HANDOFF_MODES = func shift $(if $(filter fuling_frm_400g,$(BUILD)),fast_func)
 
 # Kit views of one corner, macros last
 handoff_liberty = $(foreach vt,RVT LVT SLVT, \
@@ -53,7 +53,7 @@ $(HANDOFF_OUT)/$(HANDOFF_TOP).def: $(HANDOFF_RESULTS)/6_final.def
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Scan chains in shift order, as the ECO left them
+# Scan chains in shift order
 $(HANDOFF_OUT)/scan_chains.txt: $(HANDOFF_RESULTS)/6_final.def
 	@mkdir -p $(@D)
 	cp $(HANDOFF_RESULTS)/scan_chains.txt $@
@@ -81,8 +81,8 @@ $(HANDOFF_OUT)/$(HANDOFF_TOP)_%.lib: $(HANDOFF_RESULTS)/fuling_frm.lef
 # Each corner gets its own file because the register nearest the mean arrival
 # is not the same at every corner. One register for all three put the core
 # ports up to 2.2 ps off the project's constraints, where 1 ps is allowed.
-handoff_mode = $(firstword $(subst _, ,$(1)))
 handoff_corner = $(lastword $(subst _, ,$(1)))
+handoff_mode = $(patsubst %_$(call handoff_corner,$(1)),%,$(1))
 
 $(HANDOFF_OUT)/$(HANDOFF_TOP)_%.sdc: $(HANDOFF_RESULTS)/6_final.def flow/handoff_sdc.tcl $(SDC_FILES)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
@@ -116,7 +116,7 @@ handoff-update: $(HANDOFF_OUT)/manifest.csv
 # Both are read on the routed netlist and the flow's parasitics, one session a
 # mode and corner as sign-off does: setup and hold at SS, hold at FF.
 SDC_MATCH_OUT = $(HANDOFF_CHECKS)/sdc_match
-SDC_MATCH_RUNS = func_SS func_FF shift_SS shift_FF
+SDC_MATCH_RUNS = func_SS func_FF shift_SS shift_FF $(if $(filter fuling_frm_400g,$(BUILD)),fast_func_SS fast_func_FF)
 SDC_MATCH_ANALYSES_SS = setup hold
 SDC_MATCH_ANALYSES_FF = hold
 

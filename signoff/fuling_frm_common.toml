@@ -1,13 +1,5 @@
-# Sign-off settings that both builds of fuling_frm share: modes, macros, scan,
-# power, crossings and the budgets that the specification leaves to the project
-
-[[mode]]
-name = "func"
-sdc = ["constraints/fuling_frm_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/fuling_frm_shift.sdc"]
+# Sign-off settings that every level of fuling_frm shares: macros, scan, power,
+# crossings and the budgets that the specification leaves to the project
 
 # Macros: the kit's views, our own behavioural models
 [[macro]]

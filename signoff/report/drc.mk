@@ -6,18 +6,17 @@ DRC_COVERAGE_RST = runs/drc-coverage.rst
 # Via layers V1 to V4 of the kit's GDS map, which place a clip on the window grid
 DRC_WINDOW_LAYERS = 21/0 25/0 35/0 45/0
 
-# Draws of each build's release 1.2 metal revision, as SEED=FOLDER. Seed 1 of
-# each build is the metal revision's whole sign-off run. New draws go to
-# build/drc/BUILD-eco-seedSEED, and their seeds are listed here once they have
-# finished:
-#   signoff run signoff/BUILD_eco.toml --only drc --seed SEED -j 3 --out build/drc/BUILD-eco-seedSEED
-DRC_EARLIER_fuling_frm = 1=build/signoff-eco
-DRC_SEEDS_fuling_frm = 2 3
-DRC_EARLIER_fuling_frm_400g = 1=build/signoff-eco-400g
-DRC_SEEDS_fuling_frm_400g = 2 3
+# Draws of each build's final layout, as SEED=FOLDER. Seed 1 of each build is
+# its whole sign-off run. New draws go to build/drc/BUILD-seedSEED, and their
+# seeds are listed here once they have finished:
+#   signoff run signoff/BUILD.toml --only drc --seed SEED -j 3 --out build/drc/BUILD-seedSEED
+DRC_EARLIER_fuling_frm = 1=build/signoff-fuling_frm
+DRC_SEEDS_fuling_frm =
+DRC_EARLIER_fuling_frm_400g = 1=build/signoff-fuling_frm_400g
+DRC_SEEDS_fuling_frm_400g =
 DRC_BUILDS ?= fuling_frm fuling_frm_400g
 
-drc_draws = $(DRC_EARLIER_$(1)) $(foreach seed,$(DRC_SEEDS_$(1)),$(seed)=build/drc/$(1)-eco-seed$(seed))
+drc_draws = $(DRC_EARLIER_$(1)) $(foreach seed,$(DRC_SEEDS_$(1)),$(seed)=build/drc/$(1)-seed$(seed))
 drc_arguments = $(foreach build,$(DRC_BUILDS),$(if $(strip $(call drc_draws,$(build))), \
   --build $(build) $(addprefix --draw ,$(call drc_draws,$(build)))))
 
@@ -26,7 +25,7 @@ drc_arguments = $(foreach build,$(DRC_BUILDS),$(if $(strip $(call drc_draws,$(bu
 drc-coverage:
 	$(DRC_PYTHON) signoff/report/drc_coverage.py $(drc_arguments) --layers "$(DRC_WINDOW_LAYERS)" \
 	  --command "make drc-coverage" --out $(DRC_COVERAGE_RST) \
-	  --further "signoff run signoff/BUILD_eco.toml --only drc --seed SEED -j 3 --out build/drc/BUILD-eco-seedSEED"
+	  --further "signoff run signoff/BUILD.toml --only drc --seed SEED -j 3 --out build/drc/BUILD-seedSEED"
 
 # The generator on its bad inputs under tests/cases/drc_coverage must fail, and say why
 DRC_SELFTEST = build/drc/selftest

@@ -8,13 +8,6 @@ REPORT_PYTHON ?= python3
 REPORT_NETLIST = $(RESULTS)/6_final.v
 REPORT_RECORD = $(SIGNOFF_OUT)/report.json
 
-# The Makefile sets SIGNOFF_OUT after it includes this file, too late for the
-# prerequisites below, so the same folder is named here first.
-SIGNOFF_OUT ?= build/signoff-whole$(if $(filter fuling_frm_400g,$(BUILD)),-400g)
-
-# The product of release 1.2 is the metal revision, so the reports read the
-# ECO's netlist and the ECO's sign-off run:
-#   make paths clock-table RESULTS=$(ECO_RESULTS) SIGNOFF_OUT=build/signoff-eco
 
 # The layout each build's sign-off run was made on, as the documents name it.
 # A build without an entry here takes REPORT_RUN from the command line.
