@@ -51,7 +51,12 @@ foreach define $defines {
 }
 read_rtl -top fuling_frm $rtl_files
 
-read_sdc -read_dir /opt/signoff constraints/fuling_frm_func.sdc
+# The build's functional constraints, at its fastest grade
+set constraints constraints/fuling_frm_func.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+  set constraints $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $constraints
 
 # Clocks arrive as at placement, ideal. The FEC and configuration budgets count
 # from the registers' mean clock arrival, so no tree depth may be charged to

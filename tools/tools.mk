@@ -7,7 +7,7 @@ LAYOUT_TOOL := laypnr
 # The run record makes the exit code say whether the run came to its end.
 define SYNTHESIZE
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(RTL_DEFINES) \
+	SYNTH_SDC=$(FLOW_SDC) $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(RTL_DEFINES) \
 		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 endef
 
