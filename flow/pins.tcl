@@ -188,3 +188,41 @@ for {set lane 0} {$lane < 4} {incr lane} {
   }
   puts "Lane $lane handshake: [llength $members] registers in [lmap value $box {format %.1f $value}]"
 }
+
+# Gray pointer buses
+# Each bus's source register and first synchronizer stage share a small box at
+# their own centre after the first placement. Timing-driven placement had pulled
+# single first stages toward their core-side loads, one of them 112 um from its
+# source, which set that bus's skew.
+set gray_size 12.0
+for {set lane 0} {$lane < 4} {incr lane} {
+  foreach side {wr rd} {
+    set members {}
+    foreach inst [$block getInsts] {
+      if {[regexp "^u_lane_buffer${lane}\\.(${side}_gray\\\[|u_${side}_gray_sync\\.gray_sync_meta\\\[)" [$inst getName]]} {
+        lappend members $inst
+      }
+    }
+    if {[llength $members] != 14} {
+      error "lane $lane $side Gray bus: [llength $members] registers, 14 expected"
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + double($x) / $dbu}]
+      set sum_y [expr {$sum_y + double($y) / $dbu}]
+    }
+    set centre_x [expr {$sum_x / 14}]
+    set centre_y [expr {$sum_y / 14}]
+    set box [list [expr {$centre_x - $gray_size / 2}] [expr {$centre_y - $gray_size / 2}] \
+      [expr {$centre_x + $gray_size / 2}] [expr {$centre_y + $gray_size / 2}]]
+    set region [odb::dbRegion_create $block lane${lane}_${side}_gray]
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+    set group [odb::dbGroup_create $region lane${lane}_${side}_gray]
+    foreach inst $members {
+      $group addInst $inst
+    }
+    puts "Lane $lane $side Gray bus: 14 registers in [lmap value $box {format %.1f $value}]"
+  }
+}
