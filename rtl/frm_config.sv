@@ -74,7 +74,6 @@ module frm_config #(
 
   // Request intake
   logic        busy;
-  logic        busy_next;
   logic        expect_data;
   logic        request_taken;
   logic [31:0] request_word;
@@ -88,9 +87,11 @@ module frm_config #(
   logic        request_take;
   logic        command_taken;
   logic        request_done;
-  logic        response_take;
   logic        response_last;
-  logic        response_done;
+  logic        busy_if_taken;
+  logic        busy_if_held;
+  logic        ready_if_taken;
+  logic        ready_if_held;
 
   // The stream budget leaves only a few gates between a pin and its flop. So the word
   // register follows the pins while ready is high and holds the word taken, ready drops
@@ -105,9 +106,6 @@ module frm_config #(
   assign request_take = cfg_req_valid && cfg_req_ready;
   assign command_taken = request_taken && !expect_data;
   assign request_done = request_taken && (expect_data || request_word[31:30] != OP_WRITE);
-  assign response_take = cfg_rsp_valid && cfg_rsp_ready;
-  assign response_done = response_take && response_last;
-  assign busy_next = (busy || request_done) && !response_done;
 
   always_ff @(posedge clk) begin
     if (command_taken) begin
@@ -120,19 +118,41 @@ module frm_config #(
   // The data word stays in the word register until the response has gone
   assign write_data = request_word;
 
+  // The stream pins arrive late in the cycle. We work out busy and ready for both values
+  // of cfg_rsp_ready from registers, with reset folded in, so the pins only make the last
+  // choice. The response registers below are built the same way.
+  always_comb begin
+    if (rst) begin
+      busy_if_taken = 1'b0;
+      busy_if_held = 1'b0;
+      ready_if_taken = 1'b0;
+      ready_if_held = 1'b0;
+    end else begin
+      busy_if_held = busy || request_done;
+      busy_if_taken = busy_if_held && !(cfg_rsp_valid && response_last);
+      ready_if_held = !busy_if_held;
+      ready_if_taken = !busy_if_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_rsp_ready) begin
+      busy <= busy_if_taken;
+      cfg_req_ready <= ready_if_taken && !request_take;
+    end else begin
+      busy <= busy_if_held;
+      cfg_req_ready <= ready_if_held && !request_take;
+    end
+    request_taken <= !rst && request_take;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy <= 1'b0;
-      cfg_req_ready <= 1'b0;
-      request_taken <= 1'b0;
       expect_data <= 1'b0;
       execute <= 1'b0;
       apply <= 1'b0;
       respond <= 1'b0;
     end else begin
-      busy <= busy_next;
-      cfg_req_ready <= !request_take && !busy_next;
-      request_taken <= request_take;
       execute <= request_done;
       apply <= execute;
       respond <= apply;
@@ -435,19 +455,48 @@ module frm_config #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Next response state if the word on the port is taken, and if it is held
+  logic        valid_if_taken;
+  logic        valid_if_held;
+  logic        last_if_taken;
+  logic        last_if_held;
+  logic [31:0] data_if_taken;
+  logic [31:0] data_if_held;
+
+  always_comb begin
     if (rst) begin
-      cfg_rsp_valid <= 1'b0;
-      cfg_rsp_data <= 32'd0;
-      response_last <= 1'b0;
+      valid_if_taken = 1'b0;
+      last_if_taken = 1'b0;
+      data_if_taken = 32'd0;
+      valid_if_held = 1'b0;
+      last_if_held = 1'b0;
+      data_if_held = 32'd0;
     end else if (respond) begin
-      cfg_rsp_valid <= 1'b1;
-      cfg_rsp_data <= response_first;
-      response_last <= 1'b0;
-    end else if (response_take) begin
-      cfg_rsp_valid <= !response_last;
-      cfg_rsp_data <= response_second_held;
-      response_last <= 1'b1;
+      valid_if_taken = 1'b1;
+      last_if_taken = 1'b0;
+      data_if_taken = response_first;
+      valid_if_held = 1'b1;
+      last_if_held = 1'b0;
+      data_if_held = response_first;
+    end else begin
+      valid_if_taken = cfg_rsp_valid && !response_last;
+      last_if_taken = cfg_rsp_valid || response_last;
+      data_if_taken = cfg_rsp_valid ? response_second_held : cfg_rsp_data;
+      valid_if_held = cfg_rsp_valid;
+      last_if_held = response_last;
+      data_if_held = cfg_rsp_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_rsp_ready) begin
+      cfg_rsp_valid <= valid_if_taken;
+      cfg_rsp_data <= data_if_taken;
+      response_last <= last_if_taken;
+    end else begin
+      cfg_rsp_valid <= valid_if_held;
+      cfg_rsp_data <= data_if_held;
+      response_last <= last_if_held;
     end
   end
 

@@ -90,6 +90,8 @@ module frm_distributor #(
   logic [INSTANCES-1:0][4:0]        credit_base;
   logic [INSTANCES-1:0]             fits_now;
   logic [INSTANCES-1:0]             fits_pair;
+  logic                             credit_ok_if_issue;
+  logic                             credit_ok_if_wait;
 
   logic [PIPE_DEPTH-1:0]            ledger_valid;
   logic [PIPE_DEPTH-1:0][INSTANCES-1:0][1:0] ledger_need;
@@ -159,7 +161,6 @@ module frm_distributor #(
       for (int i = 0; i < INSTANCES; i++) begin
         credit[i] <= QUEUE_LIMIT[3:0];
       end
-      credit_ok <= 1'b0;
     end else begin
       for (int i = 0; i < INSTANCES; i++) begin
         if (lockstep_issue) begin
@@ -168,14 +169,26 @@ module frm_distributor #(
           credit[i] <= credit_base[i][3:0];
         end
       end
-      if (plan_load) begin
-        credit_ok <= 1'b1;
-      end else if (window_advance) begin
-        credit_ok <= &fits_pair;
-      end else begin
-        credit_ok <= &fits_now;
-      end
     end
+  end
+
+  // The lockstep read is decided late in the cycle. Both credit checks for the next read
+  // are ready before it, with reset folded in, and the read only picks one.
+  always_comb begin
+    if (rst) begin
+      credit_ok_if_issue = 1'b0;
+      credit_ok_if_wait = 1'b0;
+    end else if (plan_load) begin
+      credit_ok_if_issue = 1'b1;
+      credit_ok_if_wait = 1'b1;
+    end else begin
+      credit_ok_if_issue = &fits_pair;
+      credit_ok_if_wait = plan_advance ? &fits_pair : &fits_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    credit_ok <= lockstep_issue ? credit_ok_if_issue : credit_ok_if_wait;
   end
 
   // Ledger of reads in flight

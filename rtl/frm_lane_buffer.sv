@@ -58,6 +58,10 @@ module frm_lane_buffer (
   logic [6:0] rd_gray;
   logic [6:0] wr_gray_core;
   logic [6:0] wr_ptr_core;
+  logic [6:0] wr_ptr_core_next;
+  logic pointers_differ;
+  logic differ_if_issue;
+  logic differ_if_wait;
   logic core_req;
   logic core_ack;
   logic lane_ack_core;
@@ -156,8 +160,11 @@ module frm_lane_buffer (
     .gray_out(wr_gray_core)
   );
 
-  // Issue and commit pointers
+  // Issue and commit pointers. A rewind never comes with a commit (the deskew checks
+  // this), so a rewind reloads the issue pointer from the commit register and keeps the
+  // late commit strobe out of the comparison below.
   assign commit_next = commit_ptr + {6'd0, rd_commit};
+  assign wr_ptr_core_next = to_binary(wr_gray_core);
 
   always_ff @(posedge rd_clk) begin
     if (rd_hold) begin
@@ -168,16 +175,36 @@ module frm_lane_buffer (
     end else begin
       commit_ptr <= commit_next;
       if (rd_rewind) begin
-        issue_ptr <= commit_next;
+        issue_ptr <= commit_ptr;
       end else begin
         issue_ptr <= issue_ptr + {6'd0, rd_issue};
       end
       rd_gray <= to_gray(commit_ptr);
-      wr_ptr_core <= to_binary(wr_gray_core);
+      wr_ptr_core <= wr_ptr_core_next;
     end
   end
 
-  assign rd_nonempty = (issue_ptr != wr_ptr_core) & ~rd_hold;
+  // The pointer comparison is registered. We compare the write pointer of the next cycle
+  // with both possible issue pointers, so the issue strobe makes only the last choice and
+  // the lockstep read starts a few gates from flops.
+  always_comb begin
+    if (rd_hold) begin
+      differ_if_issue = 1'b0;
+      differ_if_wait = 1'b0;
+    end else if (rd_rewind) begin
+      differ_if_issue = commit_ptr != wr_ptr_core_next;
+      differ_if_wait = commit_ptr != wr_ptr_core_next;
+    end else begin
+      differ_if_issue = issue_ptr + 7'd1 != wr_ptr_core_next;
+      differ_if_wait = issue_ptr != wr_ptr_core_next;
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    pointers_differ <= rd_issue ? differ_if_issue : differ_if_wait;
+  end
+
+  assign rd_nonempty = pointers_differ & ~rd_hold;
 
   // Read pipeline: address, macro, data register
   assign flush = rd_rewind | rd_hold;
@@ -250,6 +277,12 @@ module frm_lane_buffer (
   always @(posedge rd_clk) begin
     if (rd_issue) begin
       assert (rd_nonempty && !rd_rewind);
+    end
+    if (rd_rewind) begin
+      assert (!rd_commit);
+    end
+    if (!rd_hold) begin
+      assert (pointers_differ == (issue_ptr != wr_ptr_core));
     end
     if (rd_commit && !rd_hold) begin
       assert (commit_ptr != issue_ptr || rd_issue);
