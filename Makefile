@@ -126,7 +126,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 final: $(RESULTS)/6_final.def
 
 $(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
-	$(call content_stamp,$< $(RESULTS)/5_route.sdc flow/config.mk,$(SETTINGS))
+	$(call content_stamp,$< $(RESULTS)/5_route.sdc flow/config.mk flow/closure.tcl,$(SETTINGS))
 
 $(RESULTS)/6_final.def: $(STAMPS)/final.sha
 	$(ORFS) do-finish

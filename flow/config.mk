@@ -12,8 +12,9 @@ export SDC_FILE = $(FLOW_SDC_FILE)
 
 # Libraries
 # LVT gives the flops and clock buffers, RVT the rest where timing allows.
+# SLVT is loaded for the closure step alone and barred everywhere else (below).
 # The macros have one typical view, which serves both corners.
-export ASAP7_USE_VT = LVT RVT
+export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
              $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
@@ -32,7 +33,7 @@ export GDS_ALLOW_EMPTY = fake.*
 # twin.
 XP_CELLS = A*xp* HAxp* INVxp* MAJIxp* NAND*xp* NOR*xp* O*xp* X*xp*
 override export DONT_USE_CELLS = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(XP_CELLS)) \
-                                 ICG* DFFHQx4_ASAP7_75t_* DFFLQ* SDFL*
+                                 ICG* DFFHQx4_ASAP7_75t_* DFFLQ* SDFL* *_ASAP7_75t_SL
 
 # Clock wires at the values of M5, where the trees are routed
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
@@ -91,3 +92,14 @@ export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf {$(subst $(comma), ,$(C
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_pre.tcl
+
+# Closure on the routed design
+# Cells on paths that still miss setup at SS move to a faster flavor of the
+# same footprint, after the fill step and before the final report. SLVT stays
+# under SLVT_SHARE_LIMIT percent of the cells, far below the 32% limit, and a
+# swap may not leave a hold path through the cell under HOLD_GUARD ps.
+export POST_DENSITY_FILL_TCL = $(FLOW_SCRIPTS)/closure.tcl
+export SETUP_TARGET ?= 5
+export HOLD_GUARD ?= 15
+export SLVT_SHARE_LIMIT ?= 8
+export CLOSURE_ROUNDS ?= 6

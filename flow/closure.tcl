@@ -1,0 +1,126 @@
+# Threshold voltage swaps on the routed design, after the fill step
+
+# Every flavor of a cell has the same footprint and pins, so a swap leaves the
+# placement and the wires as they are. A cell on a failing setup path moves one
+# step faster (RVT to LVT, then LVT to SLVT), and SLVT is held to
+# SLVT_SHARE_LIMIT percent of the cells. A swap that would bring a hold path
+# through the cell under HOLD_GUARD ps at either corner is not made.
+set block [ord::get_db_block]
+set database [ord::get_db]
+set_propagated_clock [all_clocks]
+set_cmd_units -time ns
+
+# Extracted parasitics at both corners
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_closure_start.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_closure_start.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# Limits
+set slvt_limit $::env(SLVT_SHARE_LIMIT)
+set hold_guard [expr {$::env(HOLD_GUARD) / 1000.0}]
+set setup_target [expr {$::env(SETUP_TARGET) / 1000.0}]
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+  incr cell_count
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_count
+  }
+}
+set slvt_most [expr {int($cell_count * $slvt_limit / 100.0)}]
+puts "Closure: $cell_count cells, $slvt_count SLVT, at most $slvt_most"
+
+# Next faster flavor of a master, or nothing
+proc faster_master {name} {
+  global database slvt_count slvt_most
+  if {[regexp {^(.*_ASAP7_75t_)R$} $name -> stem]} {
+    set next ${stem}L
+  } elseif {[regexp {^(.*_ASAP7_75t_)L$} $name -> stem]} {
+    if {$slvt_count >= $slvt_most} { return "" }
+    set next ${stem}SL
+  } else {
+    return ""
+  }
+  if {[$database findMaster $next] eq "NULL" || [get_lib_cells -quiet */$next] eq ""} {
+    return ""
+  }
+  return $next
+}
+
+# Worst hold slack through the cell's outputs, at either corner
+proc hold_slack {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Rounds
+# Each round swaps the cells of every failing path once, the slowest first,
+# and times the design again.
+set swaps 0
+for {set round 1} {$round <= $::env(CLOSURE_ROUNDS)} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max $setup_target -sort_by_slack]
+  if {[llength $paths] == 0} break
+  set candidates {}
+  foreach path $paths {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[get_property $pin is_port] || $previous eq ""} {
+        set previous $arrival
+        continue
+      }
+      set delay [expr {$arrival - $previous}]
+      set previous $arrival
+      if {[get_property $pin direction] ne "output"} continue
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {![dict exists $candidates $name] || [dict get $candidates $name] < $delay} {
+        dict set candidates $name $delay
+      }
+    }
+  }
+  set made 0
+  foreach entry [lsort -real -decreasing -stride 2 -index 1 $candidates] {
+    set name [lindex $entry 0]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isFixed]} continue
+    set next [faster_master [[$inst getMaster] getName]]
+    if {$next eq ""} continue
+    set before [[$inst getMaster] getName]
+    replace_cell $name $next
+    if {[hold_slack $inst] < $hold_guard} {
+      replace_cell $name $before
+      continue
+    }
+    if {[string match *_SL $next]} {
+      incr slvt_count
+    }
+    incr made
+  }
+  incr swaps $made
+  puts "Closure round $round: [llength $paths] endpoints under [expr {$setup_target * 1000}] ps, $made swaps, $slvt_count SLVT"
+  if {$made == 0} break
+}
+
+puts "Closure: $swaps swaps, $slvt_count SLVT cells of $cell_count ([format %.2f [expr {100.0 * $slvt_count / $cell_count}]]%)"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
