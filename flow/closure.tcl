@@ -5,8 +5,10 @@
 # step faster (RVT to LVT, then LVT to SLVT), and SLVT is held to
 # SLVT_SHARE_LIMIT percent of the cells. A swap that would bring a hold path
 # through the cell under HOLD_GUARD ps at either corner is not made.
+# The flow sources this file inside a procedure, so the settings that the
+# procedures below share are global.
 set block [ord::get_db_block]
-set database [ord::get_db]
+set ::closure_database [ord::get_db]
 set_propagated_clock [all_clocks]
 set_cmd_units -time ns
 
@@ -31,23 +33,24 @@ foreach inst [$block getInsts] {
   incr cell_count
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt_count
+    puts "Closure: SLVT before the step: [$inst getName] [$master getName]"
   }
 }
-set slvt_most [expr {int($cell_count * $slvt_limit / 100.0)}]
-puts "Closure: $cell_count cells, $slvt_count SLVT, at most $slvt_most"
+set ::closure_slvt_most [expr {int($cell_count * $slvt_limit / 100.0)}]
+set ::closure_slvt_count $slvt_count
+puts "Closure: $cell_count cells, $slvt_count SLVT, at most $::closure_slvt_most"
 
 # Next faster flavor of a master, or nothing
 proc faster_master {name} {
-  global database slvt_count slvt_most
   if {[regexp {^(.*_ASAP7_75t_)R$} $name -> stem]} {
     set next ${stem}L
   } elseif {[regexp {^(.*_ASAP7_75t_)L$} $name -> stem]} {
-    if {$slvt_count >= $slvt_most} { return "" }
+    if {$::closure_slvt_count >= $::closure_slvt_most} { return "" }
     set next ${stem}SL
   } else {
     return ""
   }
-  if {[$database findMaster $next] eq "NULL" || [get_lib_cells -quiet */$next] eq ""} {
+  if {[$::closure_database findMaster $next] eq "NULL" || [get_lib_cells -quiet */$next] eq ""} {
     return ""
   }
   return $next
@@ -99,7 +102,7 @@ for {set round 1} {$round <= $::env(CLOSURE_ROUNDS)} {incr round} {
   foreach entry [lsort -real -decreasing -stride 2 -index 1 $candidates] {
     set name [lindex $entry 0]
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || [$inst isFixed]} continue
+    if {$inst eq "NULL" || [$inst isFixed] || [$inst isDoNotTouch]} continue
     set next [faster_master [[$inst getMaster] getName]]
     if {$next eq ""} continue
     set before [[$inst getMaster] getName]
@@ -109,16 +112,16 @@ for {set round 1} {$round <= $::env(CLOSURE_ROUNDS)} {incr round} {
       continue
     }
     if {[string match *_SL $next]} {
-      incr slvt_count
+      incr ::closure_slvt_count
     }
     incr made
   }
   incr swaps $made
-  puts "Closure round $round: [llength $paths] endpoints under [expr {$setup_target * 1000}] ps, $made swaps, $slvt_count SLVT"
+  puts "Closure round $round: [llength $paths] endpoints under [expr {$setup_target * 1000}] ps, $made swaps, $::closure_slvt_count SLVT"
   if {$made == 0} break
 }
 
-puts "Closure: $swaps swaps, $slvt_count SLVT cells of $cell_count ([format %.2f [expr {100.0 * $slvt_count / $cell_count}]]%)"
+puts "Closure: $swaps swaps, $::closure_slvt_count SLVT cells of $cell_count ([format %.2f [expr {100.0 * $::closure_slvt_count / $cell_count}]]%)"
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -12,7 +12,9 @@ export SDC_FILE = $(FLOW_SDC_FILE)
 
 # Libraries
 # LVT gives the flops and clock buffers, RVT the rest where timing allows.
-# SLVT is loaded for the closure step alone and barred everywhere else (below).
+# SLVT is loaded but on the don't-use list (below). Only flavor swaps on
+# failing paths take it: the timing repair's, which ignores that list, and
+# the closure step's.
 # The macros have one typical view, which serves both corners.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
