@@ -197,6 +197,7 @@ ci:
 	$(MAKE) -j3 ci-function ci-function-400g ci-layout
 	$(MAKE) ci-function-fast
 	$(MAKE) check-selftest report-selftest drc-selftest check-selftest-handoff
+	$(MAKE) -f tests/unit/retime.mk retime-unit
 	$(MAKE) -f tests/cell_models.mk cell-model-case cell-model-case-selftest
 
 ci-function:

@@ -274,5 +274,116 @@ every fix below.
        (+52.2 ps at FF on the trial) and through it in shift, and the setup
        of the configuration inputs (+82.6 ps before and after on the trial).
      - none
+     - None needed.
      - the patched bench on the RTL and the netlists, equivalence of the ECO's
        netlist with the patched RTL, the ECO's sign-off slack in both modes
+
+Release 2.0 retiming
+====================
+
+The retiming for the 1.25 GHz grade changed the configuration unit, the lane
+buffer's not-empty flag and the distributor's credit check, with the claim
+that no port changes its cycle behaviour. The review, by someone who had no
+part in the change, worked the cases below through the RTL, against a cycle model of the previous
+equations and against the interface specification. Three new unit benches
+check this (``make -f tests/unit/retime.mk retime-unit``, seeds 1 to 3). They
+pass on the retimed RTL and on the previous RTL, and each of them failed on a
+copy of the retimed RTL with one deliberate fault (ready released a cycle late,
+the not-empty flag compared with the old write pointer, the issue-side credit
+check made on the current read alone). The lane buffer's fault also trips the
+unit's own assertion, so it was run once more with that assertion removed, and
+the bench's check failed at cycle 43. The locked bench of
+``fuling_frm_400g_fast`` passed on the retimed RTL. No synthesis, layout or
+timing run was made in this review, so T5 and T6 rest on the RTL and on the
+figures of run 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - Worked through with no fault found: back-to-back requests, a response
+       held for 10 to 60 cycles on word 0 and on word 1, ready rising in the
+       cycle of ``respond``, ``cfg_req_valid`` held while ready is low, a
+       RESTART write answered under back-pressure, and the core reset in a
+       command word, between command and data word, with word 0 or word 1
+       held, followed by the first request after release. Ready, valid, the
+       response word, ``response_last`` and ``busy`` match the previous
+       equations in every cycle, and every response matches its request.
+     - none
+     - The selects on ``cfg_rsp_ready`` give the same next state as the
+       previous enables in all four combinations of ready and valid, and
+       reset gives 0 on both inputs of each select.
+     - ``config_retime_tb`` (about 11,600 requests and 450 aimed resets a
+       seed)
+   * - T2
+     - Worked through with no fault found: the credit check on each lockstep
+       read and wait, on the plan load and the three window steps, across
+       reads cancelled by a failed frame start and refunded, and across
+       restarts with reads in flight and a new instance count or slot map.
+     - none
+     - With ``window_advance`` equal to ``lockstep_issue`` or
+       ``plan_advance``, the two prepared checks give the previous decision.
+       Note that the window is empty during the steps, so the step's check
+       is always 1.
+     - ``credit_retime_tb`` (no payload queue above 14 units)
+   * - T3
+     - Worked through with no fault found: discard, hunt and lockstep reads
+       with rewinds (about a third of them while the write pointer crosses),
+       the last word issued as a new one arrives, wrap of the 7-bit pointers,
+       a full buffer, datapath restarts, lane resets with and without a
+       stopped lane clock, and both resets together.
+     - none
+     - The rewind reload from ``commit_ptr`` is exact because the deskew
+       never rewinds and commits in one cycle, which its own assertion
+       checks. ``pointers_differ`` is cleared in every cycle of
+       ``rd_hold``.
+     - ``lane_buffer_retime_tb`` (every word read checked against the word
+       written)
+   * - T4
+     - Worked through with no fault found: the core reset, a restart and each
+       of the lane resets alone. ``credit_ok`` is 0 after the first edge that
+       samples ``rst``. ``pointers_differ`` has no reset of its own, but every one of
+       these resets raises ``rd_hold``, which forces its next value to 0 and
+       masks ``rd_nonempty`` meanwhile. None of the new registers takes a
+       synchronizer's first stage or a signal of another clock, because
+       ``pointers_differ`` reads the second stage of the write pointer's
+       Gray synchronizer.
+     - none
+     - All of them become ordinary core scan flops. The scan shift and
+       four-state reset runs were not repeated on a netlist.
+     - ``lane_buffer_retime_tb``, ``credit_retime_tb``, ``config_retime_tb``
+   * - T5
+     - ``cfg_rsp_ready`` now reaches 36 registers (``busy``,
+       ``cfg_req_ready``, ``cfg_rsp_valid``, ``response_last`` and
+       ``cfg_rsp_data``) through one select, where it used to pass an AND2,
+       an OR2, an inverter and an AO32. Its hold need at FF is unchanged, so
+       the repair will place hold cells on the pin's shared net ahead of all
+       36 selects, where every setup path from the pin pays for them.
+       ``cfg_req_ready`` has an AND with ``cfg_req_valid`` after its select,
+       so the claim of a single select does not hold for it. The only new
+       short register path is ``commit_ptr`` to ``issue_ptr`` on a rewind (a
+       select and the hold clear), with a private net at each bit.
+     - minor
+     - None in the RTL. The gain of the retiming on these paths has to be
+       read from the fast layout's SS setup with the hold cells in place, and
+       the record should say where the repair put them.
+     - the fast grade's sign-off slack at SS and FF (not run here)
+   * - T6
+     - The retiming leaves ``cfg_req_data`` to ``request_word`` (32
+       endpoints, -42.6 ps in run 11) and ``cfg_req_valid`` to
+       ``request_taken`` (-39.9 ps) unchanged. Both paths already had no
+       logic, or an AND3, and failed on their hold cells, because the word
+       register is clocked behind a clock gate 32 ps after the mean arrival.
+       Nothing in the change closes them at 800 ps.
+     - moderate
+     - To be decided by the block's owners. One way is to keep
+       ``request_word`` off the inferred clock gate, so that its clock
+       arrives with the rest and it needs fewer hold cells. The fast layout
+       must then show both paths positive at SS and FF.
+     - the fast grade's sign-off slack (not run here)
