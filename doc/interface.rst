@@ -595,13 +595,11 @@ Registers
 All registers are 32 bits and reset with ``core_rst_n``. A datapath restart
 leaves them unchanged. Bits not listed read 0.
 
-Two revisions share one set of base layers. The metal revision of release 1.2
-reads ID 0x46524D02 and adds STICKY[12], the configuration error flag. The
-base layers alone (releases 1.0 and 1.1, and the 1.2 base) read ID 0x46524D01,
-and STICKY[12] reads 0 there. The revision is the low byte of ID, and each
-metal revision raises it. The flag is a scan flop, so the core chain that holds
-it is one flop longer in the metal revision and its inversion parity flips.
-The integration notes give the chain of each build.
+ID reads 0x46524D02 and STICKY[12] is the configuration error flag. Both came
+in with the metal revision of release 1.2 and are part of the base from
+release 2.0. Releases 1.0 and 1.1 and the base layers of 1.2 read 0x46524D01,
+and STICKY[12] reads 0 there. The revision is the low byte of ID. The
+integration notes give the scan chain of each build.
 
 .. list-table::
    :header-rows: 1
@@ -615,7 +613,7 @@ The integration notes give the chain of each build.
    * - 0x000
      - ID
      - RO
-     - 0x46524D02 (0x46524D01 in the base layers)
+     - 0x46524D02
      - [7:0] revision
    * - 0x004
      - INFO
@@ -664,8 +662,7 @@ The integration notes give the chain of each build.
      - RW1C
      - 0
      - [0] underrun, [1] deskew error, [7:4] slip on lane 0..3,
-       [11:8] marker loss on lane 0..3, [12] configuration error (metal
-       revision only)
+       [11:8] marker loss on lane 0..3, [12] configuration error
    * - 0x050 + 4i
      - SLIP_COUNT_i
      - RO

@@ -108,6 +108,8 @@ There are five functional clocks and one shift clock:
 Clock            Period     Setup uncertainty Registers
 ================ ========== ================= =================================
 ``core_clk``     914 ps     27.5 ps           deskew read side and all after it
+``core_clk``     800 ps     24 ps             the same, in the 1.25 GHz grade
+(fast grade)                                  of the four-instance build
 ``rxclk0..3``    1215.9 ps  36.5 ps           one lane receiver and buffer
                                               write side each
 ``scan_clk``     10 ns      300 ps            every register, in shift mode
@@ -396,6 +398,44 @@ setup room but must also be matched for hold. The minimum input delay is 0,
 so each of the 516 lane input bits needs a delay about equal to the rx
 insertion at FF. We keep the rx trees shallow to keep that delay small.
 
+The four-instance build is also sold at a 1.25 GHz grade, for a DSP bin with
+a faster line symbol clock. Its layout is closed with ``core_clk`` at 800 ps
+and 24 ps of setup uncertainty and signed off at both periods, as
+``fuling_frm_400g`` and ``fuling_frm_400g_fast``. Every other clock, budget and
+target is the same. At 800 ps a core register path has about 590 ps of logic,
+and each configuration direction has 800 - 500 - 24 = 276 ps, which leaves
+room for one gate between a configuration pin and its register. The
+configuration unit therefore reaches every register from a configuration pin
+through a single selection between values prepared from registers, and the
+distributor prepares both of its credit checks so that the lockstep read only
+chooses between them. The FEC output has 316 ps and ``fec_req`` 411 ps.
+
+Threshold voltages
+------------------
+
+Synthesis maps to LVT and RVT, LVT first. SLVT cells are loaded into the
+layout from the start but are on the flow's don't-use list, so placement,
+sizing, buffering and the clock tree never pick them. Two steps can still swap
+a cell to SLVT, and both act only on a path that misses setup. The timing
+repair after the tree and after global routing swaps flavors on its failing
+paths, and its flavor swap does not read the don't-use list (19 SLVT cells in
+the first 800 ps layout). The other is the closure step on the routed
+database, after fill and before the final report. That step times the design at SS with its own
+extraction and takes every endpoint with less than 5 ps of setup slack. Each
+cell on those paths, the slowest stage first, moves one flavor faster, RVT to
+LVT and then LVT to SLVT. The flavors share footprint and pins, so no cell
+moves and no wire changes. A swap is undone at once when it leaves a hold path
+through the cell under 15 ps at SS or FF. The step repeats on the paths that
+still fail, up to six rounds.
+
+The limit is 32% SLVT, counted over the cells. The closure step stops
+swapping to SLVT at 8% (``SLVT_SHARE_LIMIT``), so the count cannot approach the
+limit even if timing is missed badly, and a layout that needs more than that
+has a cause that belongs in the RTL or the floorplan. The own SLVT check
+counts the final DEF, and the run records list the share and the cells that
+took it. The default build is closed at 914 ps and uses SLVT only where its
+closure step finds a path that needs it.
+
 Floorplan
 =========
 
@@ -613,59 +653,20 @@ held against repair and removal. The spare flops have their clock, data, scan
 input and scan enable tied low, so they join no clock tree and no chain, and
 the chain check counts them apart.
 
-Metal revision
-==============
+Configuration error flag
+========================
 
-Release 1.2 changes the function in metal only, as the metal revision of the
-interface specification gives it. ID reads 0x46524D02, and STICKY[12] is set
-by every request answered with a non-zero status and cleared by a write of 1,
-by a core reset and by nothing else. The base's RTL, bench and model stay as
-released. The change to them is a patch, and the ECO script maps the patched
-function onto spare and tie cells of the base's final database.
+Release 1.2 brought a new ID (0x46524D02) and STICKY[12], the configuration
+error flag, as a metal revision on the spare cells of the 1.1 layout. From
+release 2.0 both are in the RTL of ``frm_config``, and the spare cells wait
+for the next metal revision.
 
-The flag is set one cycle after the response's first word is loaded, from the
-status bits of that word (``cfg_rsp_data[17:16]``) while ``response_last`` is
-0. Those are nets that the base already has, and a cycle later than the status
-decode costs nothing, because the next request can only start after the
-response has been taken. Its clear is the registered STICKY write strobe with
-write data bit 12, as for the other sticky bits. The read path ORs the flag
-into bit 12 of the held second response word, qualified by the base's STICKY
-address decode and its status error term. The ID change acts on bits 0 and 1
-of the same word with the base's ID-read term.
-
-=========================  ==============================================  ==========
-Function                   Spare cells                                     Inputs
-=========================  ==============================================  ==========
-error word                 NAND2 of the two status bits' QN                base
-set                        NAND2 with ``response_last`` QN, then BUFx4f    base
-clear                      NOR2 of the STICKY write strobe and data bit 12 base
-hold                       OR2 of the flag's QN and the clear              ECO
-reset                      INV of the core reset flop's QN                 base
-next state                 AOI21 (hold, set, reset)                        ECO
-flag                       SDFHx1                                          ECO
-read term                  NOR3 (STICKY decode, flag QN, status error)     base, ECO
-read bit 12                OR2 into the held word's D                      base, ECO
-ID bit 0                   AND2 with the ID-read term                      base
-ID bit 1                   NAND2 of the inverter's input and the term      base
-=========================  ==============================================  ==========
-
-The flag takes the free-running leaf of the STICKY write strobe's clock, so
-the two flops see the same edge, and it joins that strobe's scan chain right
-behind it. The set term starts beside the response registers at the west edge
-and crosses the block to the flag, which sits beside the read path, so a
-spare buffer drives it. Each gate is the nearest free spare of its kind to the
-pins it serves. The ECO touches only the nets whose pins change, which the
-router takes again incrementally, and the supply mesh on M8 and M9 stays as it
-was. The ECO has its own sign-off configuration with the same limits, a
-frozen table on the base and goals of no added, removed, moved or resized
-cell.
-
-Timing fixes go onto spares as well. The four-instance base has one scan hop
-under the flow's 10 ps hold target at FF in sign-off (+8.2 ps, from instance
-3's gearbox into instance 1's), so its ECO puts the spare BUFx4f nearest the
-capture flop between the hop's launch output and the scan input. The buffer
-keeps the chain's polarity. The hops of a build that need this are listed in
-``eco/hold-BUILD.txt``, and the default build has none.
+The flag is set at the edge after the response's first word is loaded, from
+the status bits of that word (``cfg_rsp_data[17:16]``) while ``response_last``
+is 0. A cycle later than the status decode costs nothing, because the next
+request can only start after the response has been taken. It is cleared by
+the registered STICKY write strobe with write data bit 12, as the other sticky
+bits are, and by a core reset.
 
 Verification
 ============
@@ -740,8 +741,11 @@ reset flop itself"), with ``INSTANCES = 3`` as the default. Later RTL changes
 need a reason from a report, a review or a failing test, and go in as an ECO
 with its own patch and sign-off configuration.
 
-The layout scripts are frozen with the 1.2 base layouts, which carry the
-spares. The metal revision of 1.2 is the first ECO on them.
+Release 2.0 is a base revision. It folds the 1.2 metal revision into the RTL
+and retimes the configuration inputs and the credit check for the 1.25 GHz
+grade (Clocks and resets), and both builds are laid out again with the 1.2
+spare plan and outlines. The RTL and layout scripts of 2.0 are frozen again
+with its release.
 
 Outline
 =======
