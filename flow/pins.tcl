@@ -199,7 +199,9 @@ for {set lane 0} {$lane < 4} {incr lane} {
   foreach side {wr rd} {
     set members {}
     foreach inst [$block getInsts] {
-      if {[regexp "^u_lane_buffer${lane}\\.(${side}_gray\\\[|u_${side}_gray_sync\\.gray_sync_meta\\\[)" [$inst getName]]} {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[string match "u_lane_buffer${lane}.${side}_gray\\\[*" $name] ||
+          [string match "u_lane_buffer${lane}.u_${side}_gray_sync.gray_sync_meta\\\[*" $name]} {
         lappend members $inst
       }
     }
