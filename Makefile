@@ -13,7 +13,9 @@ FLOW_SDC := constraints/fuling_frm_func.sdc
 RTL_DEFINES :=
 SYNTH_DIR := build/synth/instances-3
 FLOW_BASE := build/flow
-BUILD_SETTINGS :=
+# The outline of release 1.1 and 1.2, 260.28 x 130.14 um, which the
+# specification's die goal holds
+BUILD_SETTINGS := CORE_ROWS=474
 else ifeq ($(BUILD),fuling_frm_400g)
 INSTANCES := 4
 # The layout is closed at the 1.25 GHz grade, which covers 914 ps too.
@@ -32,7 +34,9 @@ FLOW_BASE := build/flow-400g
 # (HB1xp67) driving the write data pins of both lane 0 macros read 0.407 ns at
 # SS in sign-off's extraction, where the estimate after global routing had
 # seen it within 0.32 ns.
-BUILD_SETTINGS := CTS_CLUSTER_SINKS=64 CTS_CLUSTER_SPAN=90 CORE_WINDOW_LOW=325 SLEW_MARGIN=20
+# The outline stays the one of release 1.1 and 1.2, 286.74 x 143.37 um. The
+# 2.0 netlist would give 287.28 x 143.64 um at 48%, over the die goal.
+BUILD_SETTINGS := CTS_CLUSTER_SINKS=64 CTS_CLUSTER_SPAN=90 CORE_WINDOW_LOW=325 SLEW_MARGIN=20 CORE_ROWS=523
 else
 $(error BUILD is fuling_frm or fuling_frm_400g, not $(BUILD))
 endif

@@ -1,4 +1,4 @@
-# Outline from the synthesized area
+# Outline from the synthesized area, or from a frozen row count
 
 # The core holds cells and macros at the starting utilization and is twice as
 # wide as it is tall, on whole rows. The die adds 4 rows above and below and
@@ -18,8 +18,13 @@ foreach inst [$block getInsts] {
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
+# A build with a frozen outline gives its row count, and the utilization then
+# follows from the netlist.
 set core_area [expr {$area * 100.0 / $::env(OUTLINE_UTILIZATION)}]
 set rows [expr {round(sqrt($core_area / 2.0) / $row_height)}]
+if {[info exists ::env(CORE_ROWS)] && $::env(CORE_ROWS) ne ""} {
+  set rows $::env(CORE_ROWS)
+}
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {2.0 * $core_height}]
 set margin_y [expr {4 * $row_height}]
