@@ -15,7 +15,7 @@ SYNTH_DIR := build/synth/instances-3
 FLOW_BASE := build/flow
 # The outline of release 1.1 and 1.2, 260.28 x 130.14 um, which the
 # specification's die goal holds
-BUILD_SETTINGS := CORE_ROWS=474
+BUILD_SETTINGS := CORE_ROWS=474 CONFIG_HOLD_MARGIN=5
 else ifeq ($(BUILD),fuling_frm_400g)
 INSTANCES := 4
 # The layout is closed at the 1.25 GHz grade, which covers 914 ps too.
@@ -36,7 +36,7 @@ FLOW_BASE := build/flow-400g
 # seen it within 0.32 ns.
 # The outline stays the one of release 1.1 and 1.2, 286.74 x 143.37 um. The
 # 2.0 netlist would give 287.28 x 143.64 um at 48%, over the die goal.
-BUILD_SETTINGS := CTS_CLUSTER_SINKS=64 CTS_CLUSTER_SPAN=90 CORE_WINDOW_LOW=325 SLEW_MARGIN=20 CORE_ROWS=523
+BUILD_SETTINGS := CTS_CLUSTER_SINKS=64 CTS_CLUSTER_SPAN=90 CORE_WINDOW_LOW=325 SLEW_MARGIN=20 CORE_ROWS=523 CONFIG_HOLD_MARGIN=0
 else
 $(error BUILD is fuling_frm or fuling_frm_400g, not $(BUILD))
 endif
@@ -87,7 +87,8 @@ $(SYNTH_DIR)/fuling_frm.v: $(SYNTH_DIR)/inputs.sha
 # The flow reads the synthesized netlist as it stands and never synthesizes.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
-	NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) FLOW_SDC_FILE=$(CURDIR)/$(FLOW_SDC) $(BUILD_SETTINGS) $(FLOW_SETTINGS) \
+	NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) FLOW_SDC_FILE=$(CURDIR)/constraints/fuling_frm_layout.sdc \
+	LAYOUT_FUNC_SDC=$(notdir $(FLOW_SDC)) $(BUILD_SETTINGS) $(FLOW_SETTINGS) \
 	-o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -98,7 +99,7 @@ $(STAMPS)/floorplan.sha: $(SYNTH_DIR)/fuling_frm.v FORCE
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/fuling_frm.v $(RESULTS)/1_2_yosys.v
-	echo "source $(CURDIR)/$(FLOW_SDC)" > $(RESULTS)/1_2_yosys.sdc
+	echo "source $(CURDIR)/constraints/fuling_frm_layout.sdc" > $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	$(call check_constraints,$(LOGS)/1_synth.log)
 	$(ORFS) do-floorplan
@@ -156,7 +157,7 @@ $(RESULTS)/fuling_frm.lef: $(STAMPS)/views.sha
 ci-flow: $(SYNTH_DIR)/fuling_frm.v
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/fuling_frm.v $(RESULTS)/1_2_yosys.v
-	echo "source $(CURDIR)/$(FLOW_SDC)" > $(RESULTS)/1_2_yosys.sdc
+	echo "source $(CURDIR)/constraints/fuling_frm_layout.sdc" > $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	$(call check_constraints,$(LOGS)/1_synth.log)
 	$(ORFS) do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

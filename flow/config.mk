@@ -96,12 +96,15 @@ export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf {$(subst $(comma), ,$(C
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_pre.tcl
 
 # Closure on the routed design
-# Cells on paths that still miss setup at SS move to a faster flavor of the
-# same footprint, after the fill step and before the final report. SLVT stays
-# under SLVT_SHARE_LIMIT percent of the cells, far below the 32% limit, and a
-# swap may not leave a hold path through the cell under HOLD_GUARD ps.
+# Cells on paths under HOLD_GUARD ps of hold slack move to a slower flavor of
+# the same footprint, and then cells on paths under SETUP_TARGET ps of setup
+# slack to a faster one, after the fill step and before the final report. No
+# swap may take the other check under its own target. SLVT stays under
+# SLVT_SHARE_LIMIT percent of the cells, far below the 32% limit. Sign-off's
+# extraction has read setup and hold up to 7 ps worse than the flow's, which
+# the two targets cover.
 export POST_DENSITY_FILL_TCL = $(FLOW_SCRIPTS)/closure.tcl
-export SETUP_TARGET ?= 5
-export HOLD_GUARD ?= 15
+export SETUP_TARGET ?= 12
+export HOLD_GUARD ?= 16
 export SLVT_SHARE_LIMIT ?= 8
 export CLOSURE_ROUNDS ?= 6

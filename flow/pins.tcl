@@ -228,3 +228,46 @@ for {set lane 0} {$lane < 4} {incr lane} {
     puts "Lane $lane $side Gray bus: 14 registers in [lmap value $box {format %.1f $value}]"
   }
 }
+
+# Configuration unit
+# Every configuration input has 276 ps at the fast grade, and the unit's last
+# selects and the port registers must stand together at the west pins. Left
+# free, the placer put the selects near the unit's other logic, and the wire
+# to each port register took 60 to 90 ps at SS. The unit stands in a box beside
+# its pins, as tall as the pin span and wide enough for 60% density. It ends
+# at the last configuration pin, below the clock entry box of core_clk.
+set config_pins [get_ports {cfg_*}]
+set pin_low 1e30
+set pin_high -1e30
+foreach port $config_pins {
+  set bterm [$block findBTerm [get_name $port]]
+  lassign [$bterm getFirstPinLocation] ok pin_x pin_y
+  set pin_y [expr {double($pin_y) / $dbu}]
+  set pin_low [expr {min($pin_low, $pin_y)}]
+  set pin_high [expr {max($pin_high, $pin_y)}]
+}
+set members {}
+set config_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match "u_config.*" [$inst getName]]} {
+    lappend members $inst
+    set master [$inst getMaster]
+    set config_area [expr {$config_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+if {[llength $members] == 0} {
+  error "configuration unit: no cells found"
+}
+set config_height [expr {$pin_high - $pin_low + 2.0}]
+set config_width [expr {max(10.0, $config_area / 0.6 / $config_height)}]
+set x0 [expr {$die_x0 + 2 * $margin}]
+set y0 [expr {$pin_low - 2.0}]
+set box [list $x0 $y0 [expr {$x0 + $config_width}] [expr {$y0 + $config_height}]]
+set region [odb::dbRegion_create $block config_unit]
+odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+set group [odb::dbGroup_create $region config_unit]
+foreach inst $members {
+  $group addInst $inst
+}
+puts [format "Configuration unit: %d cells, %.0f um2, in %s" [llength $members] $config_area \
+  [lmap value $box {format %.1f $value}]]
