@@ -13,8 +13,9 @@ PICTURES_LEF = $(PICTURES_KIT)/lef/asap7_tech_1x_201209.lef \
   $(PICTURES_KIT)/lef/fakeregfile_64x64.lef $(PICTURES_KIT)/lef/fakeram7_64x256.lef
 
 # The global router takes its clock nets from timing, which keeps them on the
-# clock layers as in the flow.
-PICTURES_LIBERTY = $(foreach vt,LVT RVT, \
+# clock layers as in the flow. SLVT is read too, since the closure step can
+# leave SLVT registers on a tree.
+PICTURES_LIBERTY = $(foreach vt,LVT RVT SLVT, \
     $(PICTURES_KIT)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
     $(PICTURES_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
     $(PICTURES_KIT)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
@@ -40,3 +41,12 @@ pictures:
 	DATA=$(PICTURES_OUT) DEF=$(RESULTS)/6_final.def BUILD=$(BUILD) LAYOUT_RUN="$(LAYOUT_RUN)" \
 	  CLOCKS="$(PICTURES_CLOCKS)" IMAGES=$(PICTURES_DOC) QT_QPA_PLATFORM=offscreen \
 	  klayout -z -nc -rx -r flow/pictures.py
+
+# Spare clusters and threshold voltage flavors, from the final DEF alone
+.PHONY: spare-pictures
+spare-pictures:
+	@test -f $(RESULTS)/6_final.def || { echo "spare-pictures: no final DEF in $(RESULTS)"; exit 1; }
+	@mkdir -p $(PICTURES_DOC)
+	DEF=$(RESULTS)/6_final.def LEF="$(PICTURES_LEF)" BUILD=$(BUILD) LAYOUT_RUN="$(LAYOUT_RUN)" \
+	  IMAGES=$(PICTURES_DOC) QT_QPA_PLATFORM=offscreen \
+	  klayout -z -nc -rx -r flow/spare_pictures.py

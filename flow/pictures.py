@@ -129,6 +129,18 @@ def pen(text, width=1.0, style=None):
     return result
 
 
+def small_image(image):
+    # The PNG is written with the 256 most frequent colours. The antialiased
+    # leaf wires of the clock trees leave some 12,000 shades that no reader
+    # sees, and they took that picture to 870 kB.
+    counts = collections.Counter()
+    for y in range(image.height()):
+        for x in range(image.width()):
+            counts[image.pixel(x, y)] += 1
+    table = [value for value, number in counts.most_common(256)]
+    return image.convertToFormat(pya.QImage.Format_Indexed8, table, pya.Qt.ThresholdDither)
+
+
 class Picture:
     """A white image with the die at a fixed scale and margins around it."""
 
@@ -226,7 +238,7 @@ class Picture:
 
     def save(self, path):
         self.painter.end()
-        if not self.image.save(path, "PNG"):
+        if not small_image(self.image).save(path, "PNG"):
             raise OSError(f"could not write {path}")
         print(f"wrote {path} ({WIDTH} x {self.height})")
 
