@@ -84,12 +84,12 @@ $(CHECKS_OUT)/models/cells.v: $(CELL_MODEL_SOURCES)
 	@mkdir -p $(@D)
 	@for flavor in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $(CELL_MODEL_SOURCES); done > $@
 
-# scan_shift DIR,NETLIST,LISTING: shift through every listed chain
+# scan_shift DIR,NETLIST,LISTING[,PLUSARGS]: shift through every listed chain
 define scan_shift
 	@mkdir -p $(1)
 	tclsh signoff/checks/scan_chains.tcl $(3) $(1)/chains.svh
 	printf '%s\n' $(CHECKS_OUT)/models/cells.v $(MACRO_MODELS) $(2) signoff/checks/scan_shift_tb.sv > $(1)/files.f
-	$(call simulate_netlist,scan_shift_tb,$(1)/files.f,$(1),$(1)/simulation.log,$(1))
+	$(call simulate_netlist,scan_shift_tb,$(1)/files.f,$(1),$(1)/simulation.log,$(1),$(4))
 endef
 
 # reset_x DIR,NETLIST: control outputs known from reset on, with as many scan
@@ -102,12 +102,24 @@ define reset_x
 	$(call simulate_netlist,reset_x_tb,$(1)/files.f,$(1),$(1)/simulation.log,$(1))
 endef
 
+# With SHIFT_ACTIVITY set, the check also dumps the netlist's switching in
+# its last 256 shifts, after every chain is loaded, to that file (gzipped VCD),
+# and notes the digest of the netlist it ran.
+SHIFT_ACTIVITY ?=
+SHIFT_ACTIVITY_NETLIST = $(CHECKS_OUT)/scan_shift/netlist.sha256
+
 check-scan-sim: $(CHECKS_OUT)/models/cells.v
-	@rm -f $(CHECKS_OUT)/scan_shift/simulation.log
-	$(call scan_shift,$(CHECKS_OUT)/scan_shift,$(FINAL_NETLIST),$(SCAN_LISTING)) \
+	@rm -f $(CHECKS_OUT)/scan_shift/simulation.log $(if $(SHIFT_ACTIVITY),$(SHIFT_ACTIVITY) $(SHIFT_ACTIVITY).gz $(SHIFT_ACTIVITY_NETLIST))
+	$(call scan_shift,$(CHECKS_OUT)/scan_shift,$(FINAL_NETLIST),$(SCAN_LISTING),$(if $(SHIFT_ACTIVITY),shift_activity=$(SHIFT_ACTIVITY))) \
 	  || { tail -n 30 $(CHECKS_OUT)/scan_shift/simulation.log; exit 1; }
 	grep -h "^chain\|^scan shift" $(CHECKS_OUT)/scan_shift/simulation.log
 	@grep -q "^scan shift: all .* chains shift correctly" $(CHECKS_OUT)/scan_shift/simulation.log
+	@$(if $(SHIFT_ACTIVITY),[ -s $(SHIFT_ACTIVITY) ] || { echo "scan shift: no activity in $(SHIFT_ACTIVITY)"; exit 1; })
+	$(if $(SHIFT_ACTIVITY),gzip -f $(SHIFT_ACTIVITY) && sha256sum $(FINAL_NETLIST) > $(SHIFT_ACTIVITY_NETLIST))
+
+.PHONY: shift-activity
+shift-activity: SHIFT_ACTIVITY = $(CHECKS_OUT)/scan_shift/shift.vcd
+shift-activity: check-scan-sim
 
 check-reset-x: $(CHECKS_OUT)/models/cells.v
 	@rm -f $(CHECKS_OUT)/reset_x/simulation.log

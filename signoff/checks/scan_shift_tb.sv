@@ -62,6 +62,7 @@ module scan_shift_tb;
   initial begin
     int shifts;
     int failed_chains;
+    string activity_file;
     shifts = longest() + MARGIN;
     foreach (random_state[chain]) begin
       random_state[chain] = 32'h1 + 32'h9E3779B9 * (chain + 1);
@@ -71,6 +72,13 @@ module scan_shift_tb;
 
     // 100 MHz shift clock, which the clock muxes select in scan mode
     for (int shift = 1; shift <= shifts; shift++) begin
+      // Switching activity of the last MARGIN shifts, for the shift power.
+      // The dump starts once every chain holds random data, so the X states
+      // of the load stay out of it.
+      if (shift == longest() + 1 && $value$plusargs("shift_activity=%s", activity_file)) begin
+        $dumpfile(activity_file);
+        $dumpvars(2, dut);
+      end
       foreach (LENGTH[chain]) begin
         int length;
         length = LENGTH[chain];

@@ -1,6 +1,6 @@
 # Worst-path excerpts and the clock table of a whole sign-off run
 
-REPORT_OUT = build/report/$(BUILD)
+REPORT_OUT = build/report/$(LEVEL)
 REPORT_THREADS := 2
 REPORT_OPENROAD = openroad -threads $(REPORT_THREADS) -no_init -no_splash -exit
 REPORT_STA = sta -threads $(REPORT_THREADS) -no_init -exit
@@ -11,9 +11,7 @@ REPORT_RECORD = $(SIGNOFF_OUT)/report.json
 
 # The layout each build's sign-off run was made on, as the documents name it.
 # A build without an entry here takes REPORT_RUN from the command line.
-REPORT_RUN_fuling_frm = sign-off run of the metal revision on the run-26 layout
-REPORT_RUN_fuling_frm_400g = sign-off run of the metal revision on the run-29 layout
-REPORT_RUN ?= $(REPORT_RUN_$(BUILD))
+REPORT_RUN ?= $(REPORT_RUN_$(LEVEL))
 
 # Kit views at a corner (SS, TT or FF), the ones sign-off reads. The SEQ views
 # of RVT and LVT come from the sign-off run's own copies, whose clock gate arcs
@@ -33,10 +31,13 @@ report_liberty = $(foreach vt,RVT LVT SLVT, \
 REPORT_SESSIONS = func-SS-max func-FF-min shift-SS-max shift-FF-min
 session_word = $(word $(1),$(subst -, ,$(2)))
 
+# The fast grade's functional constraints stand in their own file
+report_sdc_mode = $(if $(and $(filter func,$(1)),$(filter fuling_frm_400g_fast,$(LEVEL))),fast_func,$(1))
+
 # paths_session NAME,OUT
 paths_session = LEF="$(CHECK_LEF)" LIBERTY="$(call report_liberty,$(call session_word,2,$(1)))" \
   NETLIST=$(REPORT_NETLIST) SPEF=$(SIGNOFF_OUT)/parasitics/$(call session_word,2,$(1)).spef \
-  SDC=constraints/fuling_frm_$(call session_word,1,$(1)).sdc TOP=$(CHECKS_TOP) \
+  SDC=constraints/fuling_frm_$(call report_sdc_mode,$(call session_word,1,$(1))).sdc TOP=$(CHECKS_TOP) \
   MODE=$(call session_word,1,$(1)) SIDE=$(call session_word,3,$(1)) OUT=$(2) \
   $(REPORT_OPENROAD) signoff/report/paths.tcl
 
@@ -47,10 +48,10 @@ $(REPORT_OUT)/sessions/%/paths.tsv: signoff/report/paths.tcl $(REPORT_RECORD) $(
 	@$(call paths_session,$*,$(@D)) > $(@D)/session.log 2>&1 \
 	  || { tail -n 20 $(@D)/session.log; echo "paths: session $* failed, see $(@D)/session.log"; exit 1; }
 
-# Excerpts, with the commentary in signoff/report/paths-BUILD.toml
-PATHS_RST = runs/paths-$(BUILD).rst
-PATHS_COMMENTS = signoff/report/paths-$(BUILD).toml
-paths_generator = $(REPORT_PYTHON) signoff/report/paths.py --build $(BUILD) --run "$(REPORT_RUN)" \
+# Excerpts, with the commentary in signoff/report/paths-LEVEL.toml
+PATHS_RST = runs/paths-$(LEVEL).rst
+PATHS_COMMENTS = signoff/report/paths-$(LEVEL).toml
+paths_generator = $(REPORT_PYTHON) signoff/report/paths.py --build $(LEVEL) --run "$(REPORT_RUN)" \
   --signoff $(SIGNOFF_OUT) --results $(RESULTS) --sessions $(REPORT_OUT)/sessions --comments $(PATHS_COMMENTS) --out $(PATHS_RST)
 
 paths: $(foreach session,$(REPORT_SESSIONS),$(REPORT_OUT)/sessions/$(session)/paths.tsv)
@@ -117,8 +118,8 @@ report-selftest:
 #   make power-split BUILD=fuling_frm SIGNOFF_OUT=DIR POWER_RELEASE=1.0 POWER_RUN='release 1.0, run 8'
 POWER_RELEASE ?=
 POWER_RUN ?=
-POWER_OUT = build/report/power/$(BUILD)-$(POWER_RELEASE)
-POWER_TABLE = runs/power-$(BUILD)-$(POWER_RELEASE)
+POWER_OUT = build/report/power/$(LEVEL)-$(POWER_RELEASE)
+POWER_TABLE = runs/power-$(LEVEL)-$(POWER_RELEASE)
 POWER_THREADS := 4
 
 .PHONY: power-split
@@ -131,8 +132,8 @@ power-split:
 	@SIGNOFF_OUT=$(SIGNOFF_OUT) OUT=$(POWER_OUT)/split.tsv \
 	  openroad -threads $(POWER_THREADS) -no_init -no_splash -exit signoff/report/power_split.tcl > $(POWER_OUT)/session.log 2>&1 \
 	  || { grep -v STA-1212 $(POWER_OUT)/session.log | tail -n 20; echo "power-split: session failed, see $(POWER_OUT)/session.log"; exit 1; }
-	$(REPORT_PYTHON) signoff/report/power_split.py --build $(BUILD) --run "$(POWER_RUN)" --signoff $(SIGNOFF_OUT) \
-	  --split $(POWER_OUT)/split.tsv --limits signoff/$(BUILD).limits.toml --csv $(POWER_TABLE).csv --rst $(POWER_TABLE).rst
+	$(REPORT_PYTHON) signoff/report/power_split.py --build $(LEVEL) --run "$(POWER_RUN)" --signoff $(SIGNOFF_OUT) \
+	  --split $(POWER_OUT)/split.tsv --limits signoff/$(LEVEL).limits.toml --csv $(POWER_TABLE).csv --rst $(POWER_TABLE).rst
 
 # Each inferred clock gate's distance from the middle of the flops that it
 # clocks, on the final database
@@ -150,3 +151,55 @@ gate-placement-selftest:
 
 # The newer generators' self-tests run with the others
 report-selftest: gate-placement-selftest enable-share-selftest
+
+# Shift-mode power at TT of a build's final netlist, from the switching of the
+# scan shift check's last 256 shifts (make shift-activity first), on the flow's
+# parasitics and the shift constraints. The RVT and LVT SEQ views come from a
+# sign-off run's copies, as in the timing sessions, so SIGNOFF_OUT must name a
+# run that has them. The two builds' figures go into one table:
+#   make shift-power BUILD=fuling_frm SIGNOFF_OUT=build/signoff-eco
+#   make shift-power BUILD=fuling_frm_400g SIGNOFF_OUT=build/signoff-eco-400g
+#   make shift-power-table
+SHIFT_POWER_OUT = build/report/shift-power
+SHIFT_POWER_ACTIVITY ?= $(CHECKS_OUT)/scan_shift/shift.vcd.gz
+SHIFT_POWER_TABLE = runs/power-shift-2.0.rst
+SHIFT_SDC = constraints/fuling_frm_shift.sdc
+# Every net of the netlist is a wire in the dump, so nearly all must match.
+SHIFT_POWER_FLOOR = 98
+
+# shift_power_inputs LIBERTY,NETLIST,SPEF,SDC,ACTIVITY,OUT
+shift_power_inputs = LIBERTY="$(1)" NETLIST=$(2) SPEF=$(3) SDC="$(4)" TOP=$(CHECKS_TOP) \
+  ACTIVITY=$(5) SCOPE=scan_shift_tb/dut FLOOR=$(SHIFT_POWER_FLOOR) OUT=$(6)
+
+.PHONY: shift-power shift-power-table shift-power-selftest
+shift-power:
+	@mkdir -p $(SHIFT_POWER_OUT)/$(BUILD)
+	@rm -f $(SHIFT_POWER_OUT)/$(BUILD)/power.tsv
+	@sha256sum --quiet -c $(dir $(SHIFT_POWER_ACTIVITY))netlist.sha256 \
+	  || { echo "shift-power: $(SHIFT_POWER_ACTIVITY) was not dumped from $(FINAL_NETLIST), make shift-activity again"; exit 1; }
+	@sha256sum $(FINAL_NETLIST) $(FINAL_SPEF) > $(SHIFT_POWER_OUT)/$(BUILD)/inputs.sha256
+	@echo "shift-power: session on $(FINAL_NETLIST), see $(SHIFT_POWER_OUT)/$(BUILD)/session.log"
+	@$(call shift_power_inputs,$(call report_liberty,TT),$(FINAL_NETLIST),$(FINAL_SPEF),$(SHIFT_SDC),$(SHIFT_POWER_ACTIVITY),$(SHIFT_POWER_OUT)/$(BUILD)/power.tsv) \
+	  sta -threads $(POWER_THREADS) -no_init -exit signoff/report/shift_power.tcl > $(SHIFT_POWER_OUT)/$(BUILD)/session.log 2>&1 \
+	  || { tail -n 20 $(SHIFT_POWER_OUT)/$(BUILD)/session.log; echo "shift-power: session failed, see $(SHIFT_POWER_OUT)/$(BUILD)/session.log"; exit 1; }
+	@grep "^shift-power:" $(SHIFT_POWER_OUT)/$(BUILD)/session.log
+	@sha256sum --quiet -c $(SHIFT_POWER_OUT)/$(BUILD)/inputs.sha256 \
+	  || { echo "shift-power: $(FINAL_NETLIST) or its parasitics changed during the session"; rm $(SHIFT_POWER_OUT)/$(BUILD)/power.tsv; exit 1; }
+	@{ echo "netlist	$(FINAL_NETLIST)"; echo "spef	$(FINAL_SPEF)"; echo "activity	$(SHIFT_POWER_ACTIVITY)"; \
+	   echo "liberty_run	$(SIGNOFF_OUT)"; awk '{ print "sha256\t" $$2 "\t" $$1 }' $(SHIFT_POWER_OUT)/$(BUILD)/inputs.sha256; } \
+	  >> $(SHIFT_POWER_OUT)/$(BUILD)/power.tsv
+
+shift-power-table:
+	$(REPORT_PYTHON) signoff/report/shift_power.py \
+	  $(foreach build,fuling_frm fuling_frm_400g,--figures $(build)=$(SHIFT_POWER_OUT)/$(build)/power.tsv) --rst $(SHIFT_POWER_TABLE)
+
+# The power session on its bad inputs under tests/cases/shift_power: a missing
+# dump, and one of the top ports alone
+shift_power_case = $(call shift_power_inputs,$(CHECK_LIBERTY),tests/cases/shift_power/netlist.v,tests/cases/shift_power/parasitics.spef, \
+  tests/cases/shift_power/constraints.sdc,$(1),$(REPORT_SELFTEST)/shift-power.tsv) sta -threads 1 -no_init -exit signoff/report/shift_power.tcl
+
+shift-power-selftest:
+	$(call report_expect_failure,shift-power-input,$(call shift_power_case,tests/cases/shift_power/missing.vcd),shift-power: cannot read tests/cases/shift_power/missing.vcd)
+	$(call report_expect_failure,shift-power-share,$(call shift_power_case,tests/cases/shift_power/ports.vcd),shift-power: annotated share 62.50% under the floor)
+
+report-selftest: shift-power-selftest

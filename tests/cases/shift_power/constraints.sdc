@@ -1,0 +1,4 @@
+# Shift clock and mode of the power test input (ps)
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
