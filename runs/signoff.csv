@@ -14,21 +14,6 @@ fuling_frm,setup_slack_ns,0.068542
 fuling_frm,synth_cells,53683
 fuling_frm,timed_endpoints,81318
 fuling_frm,wire_length_um,638610
-fuling_frm-eco,bench_accepted_bits_per_cycle,512
-fuling_frm-eco,bench_fec_latency_cycles,7
-fuling_frm-eco,cell_area_um2,12047
-fuling_frm-eco,core_area_um2,32757.8
-fuling_frm-eco,die_area_um2,33872.8
-fuling_frm-eco,excepted_endpoints,612
-fuling_frm-eco,exceptions,10
-fuling_frm-eco,hold_slack_ns,0.012237
-fuling_frm-eco,max_delays_ns,0.6
-fuling_frm-eco,period_ns,0.914
-fuling_frm-eco,power_mw,108.07
-fuling_frm-eco,setup_slack_ns,0.068104
-fuling_frm-eco,synth_cells,53646
-fuling_frm-eco,timed_endpoints,81322
-fuling_frm-eco,wire_length_um,639036
 fuling_frm_400g,bench_accepted_bits_per_cycle,512
 fuling_frm_400g,bench_fec_latency_cycles,7
 fuling_frm_400g,cell_area_um2,14419.5
@@ -44,18 +29,3 @@ fuling_frm_400g,setup_slack_ns,0.048853
 fuling_frm_400g,synth_cells,63434
 fuling_frm_400g,timed_endpoints,98966
 fuling_frm_400g,wire_length_um,772247
-fuling_frm_400g-eco,bench_accepted_bits_per_cycle,512
-fuling_frm_400g-eco,bench_fec_latency_cycles,7
-fuling_frm_400g-eco,cell_area_um2,14419.5
-fuling_frm_400g-eco,core_area_um2,39880.5
-fuling_frm_400g-eco,die_area_um2,41109.9
-fuling_frm_400g-eco,excepted_endpoints,612
-fuling_frm_400g-eco,exceptions,10
-fuling_frm_400g-eco,hold_slack_ns,0.011719
-fuling_frm_400g-eco,max_delays_ns,0.6
-fuling_frm_400g-eco,period_ns,0.914
-fuling_frm_400g-eco,power_mw,120.918
-fuling_frm_400g-eco,setup_slack_ns,0.047551
-fuling_frm_400g-eco,synth_cells,63378
-fuling_frm_400g-eco,timed_endpoints,98970
-fuling_frm_400g-eco,wire_length_um,772671
