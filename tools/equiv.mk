@@ -6,8 +6,8 @@ EQUIV_BUDGET ?= 1500
 # Further lines of the job, each a quoted word
 EQUIV_EXTRA ?=
 EQUIV_DIR = $(realpath build)/equiv
-EQUIV_LIBRARY = $(foreach group,AO INVBUF OA SEQ SIMPLE, \
-  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_[RL]VT_SS_nldm_*.lib*)) \
+EQUIV_LIBRARY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT, \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 
