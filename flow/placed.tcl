@@ -1,5 +1,21 @@
 # After global placement
 
+# Boxes of the Gray buses and the configuration unit
+# Global placement has pulled their members together. Some boxes lie partly
+# over a macro, and repair buffers land in them, so detailed placement could
+# leave members outside or strangers inside, which sign-off's placement check
+# fails. They go here and the members stay where global placement put them.
+foreach group [[ord::get_db_block] getGroups] {
+  if {[string match "lane*_gray" [$group getName]] || [$group getName] eq "config_unit"} {
+    odb::dbGroup_destroy $group
+  }
+}
+foreach region [[ord::get_db_block] getRegions] {
+  if {[string match "lane*_gray" [$region getName]] || [$region getName] eq "config_unit"} {
+    odb::dbRegion_destroy $region
+  }
+}
+
 # Spare cells and the scan enable tree
 source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_enable_tree.tcl]
