@@ -420,13 +420,17 @@ a cell to SLVT, and both act only on a path that misses setup. The timing
 repair after the tree and after global routing swaps flavors on its failing
 paths, and its flavor swap does not read the don't-use list (19 SLVT cells in
 the first 800 ps layout). The other is the closure step on the routed
-database, after fill and before the final report. That step times the design at SS with its own
-extraction and takes every endpoint with less than 5 ps of setup slack. Each
-cell on those paths, the slowest stage first, moves one flavor faster, RVT to
-LVT and then LVT to SLVT. The flavors share footprint and pins, so no cell
-moves and no wire changes. A swap is undone at once when it leaves a hold path
-through the cell under 15 ps at SS or FF. The step repeats on the paths that
-still fail, up to six rounds.
+database, after fill and before the final report. It times the design at SS
+and FF with its own extraction. It first takes every endpoint with less than
+16 ps of hold slack and moves each cell on those paths one flavor slower (SLVT
+to LVT, LVT to RVT), where every setup path through the cell keeps 12 ps. It
+then takes every endpoint with less than 12 ps of setup slack and moves each
+cell on those paths, the slowest stage first, one flavor faster (RVT to LVT,
+then LVT to SLVT), where every hold path through the cell keeps 16 ps. The
+flavors share footprint and pins, so no cell moves and no wire changes. The
+targets sit above sign-off's 0 and the flow's 10 ps hold target, because
+sign-off's extraction has read these figures up to 7 ps worse than the flow's.
+The setup pass repeats on the paths that still fail, up to six rounds.
 
 The limit is 32% SLVT, counted over the cells. The closure step stops
 swapping to SLVT at 8% (``SLVT_SHARE_LIMIT``), so the count cannot approach the
@@ -494,7 +498,10 @@ logic. At three instances the pair and FB2 take 2 x 33.25 + 25 + 33.25 =
 output register bank under the FEC pins (107 um at four instances). The
 gearboxes and assemblers sit in a band just south of the frame-buffer row, and
 reorder and slot removal fill the middle band, so the 512-bit data moves north
-in one direction. Configuration sits on the west edge beside its pins.
+in one direction. Configuration sits on the west edge beside its pins, and its
+registers stand in a box as tall as the configuration pins during the second
+global placement, so that the last selects of the port registers follow them
+(Clocks and resets, the 1.25 GHz grade).
 
 Every macro has its pins on the edge that faces its channel, so the hold
 buffers on its inputs (about five each, because the views want 50 ps of hold)
@@ -556,7 +563,13 @@ skew. With the skew well under one core period, at most one bit of a pointer
 can be changing when a synchronizer samples it, so the Gray property holds.
 The 600 ps bound keeps the pointer's delay below one period of either clock.
 We meet both by placing the source registers and the first synchronizer stage
-next to the macro's address pins in the lane channel.
+next to the macro's address pins in the lane channel. Timing-driven placement
+once pulled a single first stage toward its core-side loads, 112 um from its
+source (109.1 ps of skew in the 1.2 default build). So each bus's seven source
+registers and seven first stages now share a 12 um box at their own centre
+after the first placement, for the second global placement. The box goes
+before detailed placement, which would otherwise have to fit repair buffers
+around it.
 
 Power grid
 ==========
