@@ -132,7 +132,7 @@ EQUIV_RESET_LINES = "reset: {core_rst_n: 0, lane0_rst_n: 0, lane1_rst_n: 0, lane
 # a difference (exit 1), never on a pass, a crash or no answer.
 define equivalence_must_differ
 	@status=0; $(MAKE) --no-print-directory equiv-job NETLIST=$(1) EQUIV_SOURCES=$(2) \
-	  EQUIV_SYNTHESIS=$(3) EQUIV_FOLDER=$(4) > $(4).log 2>&1 || status=$$?; \
+	  EQUIV_SYNTHESIS=$(3) EQUIV_FOLDER=$(4) EQUIV_EXTRA='$(EQUIV_EXTRA)' > $(4).log 2>&1 || status=$$?; \
 	if [ $$status -eq 0 ]; then echo "$(4): passed, but the netlist differs"; exit 1; \
 	elif [ $$status -eq 2 ] && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(4)/equiv.log; then \
 	  echo "$(4): a difference found, as it should be"; grep -m1 Verdict $(4)/equiv.log; \
