@@ -195,6 +195,19 @@ $(RESULTS)/3_3_place_gp.v:
 equiv-final: $(RESULTS)/6_final.def
 	$(call equivalence_of,$(RESULTS)/6_final.v,.,$(SYNTH_DIR),$(realpath build)/equiv-final-$(BUILD))
 
+# The final netlist against the RTL of release 1.2, whose ID and configuration
+# unit differ, must fail with a difference, which shows that the job sees one.
+EQUIV_SELFTEST_RTL := c082909
+EQUIV_SELFTEST_SOURCES = build/equiv-selftest-src-$(BUILD)
+# With no reset named the four-instance netlist ended inconclusive in 18
+# minutes, relating none of its registers, so the job names the resets here.
+.PHONY: equiv-selftest
+equiv-selftest: EQUIV_EXTRA = $(EQUIV_RESET_LINES)
+equiv-selftest: $(RESULTS)/6_final.def
+	rm -rf $(EQUIV_SELFTEST_SOURCES) && mkdir -p $(EQUIV_SELFTEST_SOURCES)
+	git archive $(EQUIV_SELFTEST_RTL) rtl | tar -x -C $(EQUIV_SELFTEST_SOURCES)
+	$(call equivalence_must_differ,$(CURDIR)/$(RESULTS)/6_final.v,$(CURDIR)/$(EQUIV_SELFTEST_SOURCES),$(CURDIR)/$(SYNTH_DIR),$(realpath build)/equiv-selftest-$(BUILD))
+
 # Checks on every landing
 # The function checks and the layout checks run side by side.
 CI_OUT := build/ci
