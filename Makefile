@@ -14,8 +14,10 @@ RTL_DEFINES :=
 SYNTH_DIR := build/synth/instances-3
 FLOW_BASE := build/flow
 # The outline of release 1.1 and 1.2, 260.28 x 130.14 um, which the
-# specification's die goal holds
-BUILD_SETTINGS := CORE_ROWS=474 CONFIG_HOLD_MARGIN=5
+# specification's die goal holds. With the default window floor of 335 ps the
+# 2.0 tree took a third window buffer (mean 349.5 ps in the estimate) and
+# reached 358.4 ps at its latest sink on the flow's parasitics, over the cap.
+BUILD_SETTINGS := CORE_ROWS=474 CONFIG_HOLD_MARGIN=5 CORE_WINDOW_LOW=325
 else ifeq ($(BUILD),fuling_frm_400g)
 INSTANCES := 4
 # The layout is closed at the 1.25 GHz grade, which covers 914 ps too.
