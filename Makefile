@@ -202,9 +202,12 @@ equiv-final: $(RESULTS)/6_final.def
 EQUIV_SELFTEST_RTL := c082909
 EQUIV_SELFTEST_SOURCES = build/equiv-selftest-src-$(BUILD)
 # With no reset named the four-instance netlist ended inconclusive in 18
-# minutes, relating none of its registers, so the job names the resets here.
+# minutes, relating none of its registers, and with the resets named it found
+# the difference in 20. The default build found it in 3 minutes without them
+# and ran out of its 25 minutes with them, so only the four-instance job names
+# the resets.
 .PHONY: equiv-selftest
-equiv-selftest: EQUIV_EXTRA = $(EQUIV_RESET_LINES)
+equiv-selftest: EQUIV_EXTRA = $(if $(filter fuling_frm_400g,$(BUILD)),$(EQUIV_RESET_LINES))
 equiv-selftest: $(RESULTS)/6_final.def
 	rm -rf $(EQUIV_SELFTEST_SOURCES) && mkdir -p $(EQUIV_SELFTEST_SOURCES)
 	git archive $(EQUIV_SELFTEST_RTL) rtl | tar -x -C $(EQUIV_SELFTEST_SOURCES)
