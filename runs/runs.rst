@@ -7,43 +7,47 @@ wires) unless the run was signed off, where the sign-off figures are given. Over
 global routing left over the adjusted capacity, DRC what the router reported, area the cell
 area without macros.
 
-===  =========  =======  ==========  ========  ===  =======  ========================  ===  ==========
-run  instances  RTL      stage       WNS (ps)  TNS  hold ps  overflow                  DRC  cells um2
-===  =========  =======  ==========  ========  ===  =======  ========================  ===  ==========
-1    4          03672c0  placement   +14.8     0    -5 (1)   not routed                --   22,663 (2)
-2    4          03672c0  clock tree  --        --   --       not routed                --   --
-3    4          03672c0  GDS         +62.0     0    +9.4     53 edges, 1 track, free   0    23,906 (2)
-4    4          ec11854  GDS, ECO    +53.9     0    +15.3    --                        0    23,906 (2)
-5    3          ec11854  sign-off    +76.2     0    +9.6     49 edges, 1 track, free   48   19,593 (2)
-6    3          ec11854  GDS         +80.8     0    --       58 edges, 1 track, free   0    19,590 (2)
-7    3          f54b790  sign-off    +86.9     0    +9.6     103 edges, 1 track, free  0    12,958
-8    3          f54b790  sign-off    +80.6     0    +10.0    111 edges, 1 track, free  0    12,983
-9    4          ea2a323  GDS         +42.4     0    --       --                        0    --
-10   4          ea2a323  GDS         +60.8     0    --       --                        0    --
-11   4          ea2a323  GDS         +62.2     0    --       --                        0    --
-12   4          ea2a323  GDS         +12.0     0    --       --                        0    --
-13   4          ea2a323  sign-off    +57.9     0    +2.3     45 edges, 1 track, free   0    15,835
-14   3          f54b790  GDS         +47.3     0    --       --                        0    --
-15   4          f54b790  GDS         --        --   --       --                        0    --
-16   3          f54b790  GDS         +84.4     0    --       --                        0    --
-17   3, 4       f54b790  GDS         --        --   --       --                        0    --
-18   3, 4       f54b790  clock tree  --        --   --       not routed                --   --
-19   4          f54b790  clock tree  --        --   --       not routed                --   --
-20   3, 4       f54b790  GDS         +78.8     0    +7.4     --                        0    --
-21   3          f54b790  sign-off    +67.4     0    +12.3    297 edges, free           0    11,971
-21   4          f54b790  sign-off    +60.9     0    +11.8    100 edges, free           0    14,343
-22   3          f54b790  sign-off    +65.2     0    +12.0    264 edges, free           0    12,041
-23   3          f54b790  GDS, ECO    +52.3     0    +12.1    --                        0    --
-24   4          f54b790  GDS         +40.2     0    +8.8     --                        0    --
-25   3, 4       f54b790  GDS         +82.6     0    +10.3    --                        0    --
-26   3          f54b790  sign-off    +68.5     0    +12.2    224 edges, free           0    12,047
-26   4          f54b790  GDS, ECO    +39.3     0    +12.7    --                        0    --
-27   4          f54b790  GDS, ECO    +40.5     0    +12.1    --                        0    --
-28   4          f54b790  GDS, ECO    +55.0     0    +8.7     --                        0    --
-29   4          f54b790  sign-off    +48.9     0    +8.2     71 edges, free            0    14,419
-===  =========  =======  ==========  ========  ===  =======  ========================  ===  ==========
+===  =========  =======  ============  ===================  ==============  ==================  ========================  =========  ===============
+run  instances  RTL      stage         WNS (ps)             TNS             hold ps             overflow                  DRC        cells um2
+===  =========  =======  ============  ===================  ==============  ==================  ========================  =========  ===============
+1    4          03672c0  placement     +14.8                0               -5 (1)              not routed                --         22,663 (2)
+2    4          03672c0  clock tree    --                   --              --                  not routed                --         --
+3    4          03672c0  GDS           +62.0                0               +9.4                53 edges, 1 track, free   0          23,906 (2)
+4    4          ec11854  GDS, ECO      +53.9                0               +15.3               --                        0          23,906 (2)
+5    3          ec11854  sign-off      +76.2                0               +9.6                49 edges, 1 track, free   48         19,593 (2)
+6    3          ec11854  GDS           +80.8                0               --                  58 edges, 1 track, free   0          19,590 (2)
+7    3          f54b790  sign-off      +86.9                0               +9.6                103 edges, 1 track, free  0          12,958
+8    3          f54b790  sign-off      +80.6                0               +10.0               111 edges, 1 track, free  0          12,983
+9    4          ea2a323  GDS           +42.4                0               --                  --                        0          --
+10   4          ea2a323  GDS           +60.8                0               --                  --                        0          --
+11   4          ea2a323  GDS           +62.2                0               --                  --                        0          --
+12   4          ea2a323  GDS           +12.0                0               --                  --                        0          --
+13   4          ea2a323  sign-off      +57.9                0               +2.3                45 edges, 1 track, free   0          15,835
+14   3          f54b790  GDS           +47.3                0               --                  --                        0          --
+15   4          f54b790  GDS           --                   --              --                  --                        0          --
+16   3          f54b790  GDS           +84.4                0               --                  --                        0          --
+17   3, 4       f54b790  GDS           --                   --              --                  --                        0          --
+18   3, 4       f54b790  clock tree    --                   --              --                  not routed                --         --
+19   4          f54b790  clock tree    --                   --              --                  not routed                --         --
+20   3, 4       f54b790  GDS           +78.8                0               +7.4                --                        0          --
+21   3          f54b790  sign-off      +67.4                0               +12.3               297 edges, free           0          11,971
+21   4          f54b790  sign-off      +60.9                0               +11.8               100 edges, free           0          14,343
+22   3          f54b790  sign-off      +65.2                0               +12.0               264 edges, free           0          12,041
+23   3          f54b790  GDS, ECO      +52.3                0               +12.1               --                        0          --
+24   4          f54b790  GDS           +40.2                0               +8.8                --                        0          --
+25   3, 4       f54b790  GDS           +82.6                0               +10.3               --                        0          --
+26   3          f54b790  sign-off      +68.5                0               +12.2               224 edges, free           0          12,047
+26   4          f54b790  GDS, ECO      +39.3                0               +12.7               --                        0          --
+27   4          f54b790  GDS, ECO      +40.5                0               +12.1               --                        0          --
+28   4          f54b790  GDS, ECO      +55.0                0               +8.7                --                        0          --
+29   4          f54b790  sign-off      +48.9                0               +8.2                71 edges, free            0          14,419
+30   3          ef6a4ec  sign-off      +28.4                0               +12.2               308 edges, free           0          12,095
+30   4          ef6a4ec  sign-off      +127.9               0               +7.1                73 edges, free            0          14,414
+30   4          ef6a4ec  sign-off (3)  +17.4                0               +7.1                as above                  as above   as above
+===  =========  =======  ============  ===================  ==============  ==================  ========================  =========  ===============
 
-(1) before the clock tree, on macro inputs only. (2) design area with the macros.
+(1) before the clock tree, on macro inputs only. (2) design area with the macros. (3) the same
+layout at 800 ps, sign-off level ``fuling_frm_400g_fast``.
 
 Records: runs 1 and 2 in "First placement at four instances" and "First clock tree", runs 3
 and 4 in "Routed at four instances", runs 5 and 6 in "Three instances, first whole sign-off",
@@ -61,3 +65,11 @@ and the planned scan enable tree to the same netlists, and run 25 gives the wors
 figures. Runs 26 (default) and 29 (four instances) are the 1.2 base layouts, and their
 figures are those of the base's whole release run. The metal revision on each final database
 is in the same record.
+
+Release 2.0 starts with "Run 11: the 1.25 GHz grade on the release 1.2 layout", which timed run
+29's layout at 800 ps and made no layout of its own. "Run 12: the 2.0 layouts and the
+configuration window" records the layouts of the retimed RTL before run 30, judged by
+sign-off's timing groups alone, with the configuration box, the closure step and the hold
+margin of the configuration inputs. Run 30 is the pair of 2.0 layouts after the last change to
+the placement boxes, and its figures are those of the whole sign-off runs with ``--record`` at
+commits 8f33ef0 and 20f806f, which "Run 13: whole sign-off of the three 2.0 levels" gives.
