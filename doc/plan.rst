@@ -646,7 +646,7 @@ Cell                   Count  Typical use
 ``SDFHx1``             2      a sticky, status or counter bit, on a scan chain if used
 ``NAND2xp5``           2      decode terms
 ``NOR2xp33``           2      decode terms, a clear
-``AND2x2``, ``OR2x2``  1 each a term added to a read or enable path
+``AND2x2``, ``OR2x2``  1, 1   a term added to a read or enable path
 ``NOR3xp33``           1      a three-input decode
 ``AOI21xp5``           1      a bit with set, hold and synchronous reset
 ``OAI21xp5``           1      a bit with clear

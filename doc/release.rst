@@ -1,6 +1,216 @@
-=======================
-Fuling-FRM release 1.2
-=======================
+========================
+Fuling-FRM release notes
+========================
+
+Release 2.0
+===========
+
+Release 2.0 is a base revision. The ID 0x46524D02 and the STICKY[12] configuration error flag,
+which release 1.2 added by a metal revision on spare cells, are now in the RTL of
+``frm_config``, and the locked testbench and reference model are the ones that release 1.2
+patched for them. The configuration unit, the lane buffer's not-empty flag and the
+distributor's credit check are retimed, so that the four-instance build can also be sold at a
+1.25 GHz grade. Both builds are laid out again from the RTL on the outlines of releases 1.1 and
+1.2, with the spare plan of release 1.2. No metal revision is part of 2.0, and every spare is
+free for the next one.
+
+========================  ===================  =========  ========  ===============  ======
+sign-off level            build                instances  core_clk  die (um)         layout
+========================  ===================  =========  ========  ===============  ======
+``fuling_frm``            ``fuling_frm``       3          914 ps    260.28 x 130.14  run 30
+``fuling_frm_400g``       ``fuling_frm_400g``  4          914 ps    286.74 x 143.37  run 30
+``fuling_frm_400g_fast``  ``fuling_frm_400g``  4          800 ps    286.74 x 143.37  run 30
+========================  ===================  =========  ========  ===============  ======
+
+The default build is closed at 914 ps. The four-instance layout is closed against the 800 ps
+constraints, synthesis included, and is signed off at both grades. The figures of this release
+come from whole sign-off runs of the three levels with ``--record`` in the working build folder
+(run 13, commits 8f33ef0 and 20f806f), which all ended in SIGNOFF PASS, and from the project's own checks on the same
+layouts. They are not release runs, and the run from a clean clone with an empty build folder
+and the release bars has not been made for 2.0.
+
+Release 1.2 builds from the commits of its release runs, ``fuling_frm`` at b894e22 (``make
+signoff-fuling_frm``) and ``fuling_frm_400g`` at 1fea2c7 (``make -j2 signoff-build
+signoff-eco-build BUILD=fuling_frm_400g``), and releases 1.0 and 1.1 from 7cbfe19 and 6c66c00.
+The rebuilds of 1.0 and 1.1 were checked during release 1.2 and were not repeated for 2.0.
+
+The 1.25 GHz grade
+------------------
+
+The grade is the four-instance layout timed with ``core_clk`` at 800 ps and 24 ps of setup
+uncertainty. Its sign-off level, ``fuling_frm_400g_fast`` (``signoff/fuling_frm_400g_fast.toml``
+and ``design_400g_fast.json``), has the limits of ``fuling_frm_400g`` in every other respect.
+The constraints are arranged by grade:
+
+==================================  =========================================================
+file                                role
+==================================  =========================================================
+``fuling_frm_func.sdc``             ``core_clk`` at 914 ps, then the shared functional file
+``fuling_frm_fast_func.sdc``        ``core_clk`` at 800 ps, then the shared functional file
+``fuling_frm_func_shared.sdc``      the lane clocks, mode settings and port budgets of ``func``
+``fuling_frm_shift.sdc``            ``shift``, the same at both grades
+``fuling_frm_layout.sdc``           the build's grade file, read by the layout alone, with a
+                                    hold repair of the configuration inputs against a minimum
+                                    input delay ``CONFIG_HOLD_MARGIN`` below 0 (5 ps on the
+                                    default build, none on the four-instance build)
+==================================  =========================================================
+
+Sign-off and the hand-off read the grade's own file, so the margin never reaches them. Before
+any change we timed the release 1.2 four-instance layout at 800 ps (run records, "Run 11: the
+1.25 GHz grade on the release 1.2 layout"). 69 endpoints failed, 68 of them configuration
+inputs (worst -61.6 ps) and one the credit check (-23.3 ps).
+
+Changes to the RTL
+------------------
+
+The port cycle behaviour is unchanged. Each change answers a line of that report:
+
+=====================  ==========================================  ==============================
+unit                   change                                      report line (800 ps, 1.2
+                                                                   layout)
+=====================  ==========================================  ==============================
+``frm_config``         ID 0x46524D02 and STICKY[12], as in the     --
+                       1.2 metal revision
+``frm_config``         each configuration pin reaches its          ``cfg_rsp_ready`` ->
+                       registers through one select between next   ``cfg_rsp_data`` -61.6 ps,
+                       values prepared from registers              ``cfg_req_ready`` -53.7 ps,
+                                                                   ``cfg_req_valid`` ->
+                                                                   ``request_taken`` -39.9 ps
+``frm_lane_buffer``    ``rd_nonempty`` comes from a registered     ``credit_ok`` -23.3 ps from
+                       comparison (``pointers_differ``) of the     ``u_lane_buffer3.wr_ptr_core[0]``
+                       next write pointer with both possible next
+                       issue pointers, and a rewind reloads
+                       ``issue_ptr`` from ``commit_ptr``
+``frm_distributor``    ``credit_ok_if_issue`` and                  the same path
+                       ``credit_ok_if_wait`` are prepared, and
+                       the lockstep read only picks one
+=====================  ==========================================  ==============================
+
+The rewind may reload from the commit register because the deskew never rewinds and commits
+in the same cycle, which an assertion in the lane buffer now checks. The locked testbench
+passes on the retimed RTL at 914 ps and at 0.8 ns on both builds, with a latency of 7 cycles
+and 512 accepted bits per cycle. The review of the retiming (Fuling-FRM design review, Release
+2.0 retiming, T1 to T6) worked the reset, restart, rewind and back-pressure cases through the
+RTL. Its three unit benches compare the retimed configuration unit, lane buffer read side and
+credit check with the previous equations, cycle by cycle, and run on every landing (``make -f
+tests/unit/retime.mk retime-unit``).
+
+Changes to the layout
+---------------------
+
+- Each of the 8 Gray pointer buses has its source register and first synchronizer stage in a
+  12 um box at their centre after the first placement. In release 1.2 one first stage of the
+  default build had been placed 112 um from its source, which set that bus's skew to 109.1 ps.
+- The configuration unit's registers stand in a box at the west pins, as tall as the
+  configuration pins, and the placer pulls their last selects with them. At 800 ps this turned
+  -0.6 ps of setup on ``cfg_rsp_data`` into +12.3 ps (run records, "Run 12: the 2.0 layouts and
+  the configuration window").
+- Both boxes are removed after global placement, because detailed placement could leave
+  members outside them and repair buffers inside, which sign-off's placement check fails
+  (41 cells on the default build).
+- Both outlines are frozen at the die of releases 1.1 and 1.2 (``CORE_ROWS`` 474 and 523). At
+  48% the 2.0 four-instance netlist would have given 287.28 x 143.64 um.
+- A closure step runs on the routed database after fill (``flow/closure.tcl``). It first moves
+  cells on paths under 16 ps of hold slack, as the flow extracts them, one flavor slower, and
+  then cells on paths under 12 ps of setup slack one flavor faster, RVT to LVT to SLVT, with
+  SLVT capped at 8% of the cells (Fuling-FRM plan, Threshold voltages). SLVT is loaded into the
+  layout but stays on the don't-use list, although the flow's own timing repair still swaps a
+  few cells to SLVT.
+
+Changes to sign-off and the checks
+----------------------------------
+
+The metal revision's directory, its sign-off configurations and its make targets are gone.
+The hand-off views come from each build's base layout, and the four-instance build carries the
+800 ps grade's standalone constraints as well (Hand-off). Shift-mode power is measured on the
+scan shift simulation's own activity instead of being estimated by hand (Shift-mode power at TT
+of the 2.0 layouts). The equivalence job reads the SLVT views. The pictures add the threshold
+voltage flavors, and the metal revision's picture is gone.
+
+Against release 1.2
+-------------------
+
+Each 2.0 figure comes from the level's record run ([S]), the clock table of the hand-off
+([H]), Power by unit of the level ([P]) or the shift power table ([A]). The 1.2 figures are
+those of the metal revisions' release runs. For the fast level they come from our own session
+on the 1.2 layout at 800 ps (run records, "Run 11").
+
+``fuling_frm``:
+
+=======================================  ================  ==========================
+figure                                   1.2 (run 26 ECO)  2.0 (run 30)
+=======================================  ================  ==========================
+core_clk setup, SS [S]                   +68.1 ps          +28.4 ps
+hold, FF [S]                             +12.2 ps          +12.2 ps
+power on the workload, TT (e) [S]        108.07 mW         108.26 mW
+power outside the macros [P]             35.11 mW          35.31 mW (+0.6%)
+power in shift, TT (e) [A]               15.4 mW (1.1,     14.55 mW
+                                         estimate)
+static IR drop, VDD / VSS (e) [S]        2.11% / 2.21%     1.94% / 2.24%
+core_clk insertion, SS [H]               317.8-345.4 ps    311.2-340.6 ps
+worst Gray bus skew, SS [H]              109.1 ps          27.4 ps
+SLVT share of cells                      0.0%              0.0% (0 cells)
+cells after synthesis [S]                53,646 (patched)  53,325
+cell area, final layout [S]              12,047.0 um2      12,094.9 um2
+die area [S]                             33,872.8 um2      33,872.8 um2
+=======================================  ================  ==========================
+
+``fuling_frm_400g``:
+
+=======================================  ================  ==========================
+figure                                   1.2 (run 29 ECO)  2.0 (run 30)
+=======================================  ================  ==========================
+core_clk setup, SS [S]                   +47.6 ps          +127.9 ps
+hold, FF [S]                             +11.7 ps (e)      +7.1 ps
+power on the workload, TT (e) [S]        120.92 mW         121.05 mW
+power outside the macros [P]             41.88 mW          42.04 mW (+0.4%)
+power in shift, TT (e) [A]               17.7 mW (1.1,     16.60 mW
+                                         estimate)
+static IR drop, VDD / VSS (e) [S]        2.21% / 1.98%     2.34% / 2.12%
+core_clk insertion, SS [H]               318.7-340.8 ps    319.8-346.4 ps
+rxclk3 insertion, SS [H]                 126.3-129.1 ps    120.6-124.9 ps
+worst Gray bus skew, SS [H]              29.0 ps           32.8 ps
+SLVT share of cells                      0.0%              0.04% (34 cells)
+cells after synthesis [S]                63,378 (patched)  63,525
+cell area, final layout [S]              14,419.5 um2      14,413.9 um2
+die area [S]                             41,109.9 um2      41,109.9 um2
+=======================================  ================  ==========================
+
+``fuling_frm_400g_fast``, the same layout at 800 ps:
+
+=======================================  ==================  ==========================
+figure                                   1.2, "Run 11"       2.0 (run 30)
+=======================================  ==================  ==========================
+core_clk setup, SS                       -61.6 ps, 69        +17.4 ps
+                                         endpoints failing
+hold, FF                                 not timed           +7.1 ps
+power on the workload, TT (e) [S]        --                  130.59 mW
+power outside the macros [P]             --                  46.52 mW, 0.04% SLVT
+static IR drop, VDD / VSS (e) [S]        --                  2.75% / 2.51%
+=======================================  ==================  ==========================
+
+(e) rests on the SRAMs' typical-only views, so it is an estimate. The 1.2 shift figures are
+release 1.1's hand estimates, the only ones made before 2.0.
+
+What is open
+------------
+
+- The record runs end in SIGNOFF PASS on all three levels, but they are not release runs.
+- At 800 ps the configuration inputs hold at FF with +4.7 ps on ten ``cfg_rsp_data`` bits from
+  ``cfg_rsp_ready`` in the timing groups of "Run 12", and with +7.1 ps (func) and +9.8 ps (shift) in the record
+  runs. That
+  passes sign-off and is under the flow's 10 ps target. With a 5 ps hold margin on these
+  inputs the layout left ``response_last`` at -10.6 ps, so the four-instance build is laid out
+  without it.
+- At four instances the mutant that drops the reset term from the instance gate's enable
+  survives, as in release 1.2, and the analysis of the mutant proofs (Open) still stands.
+- DRC window coverage of the 2.0 layouts rests on the sign-off runs' own draws alone,
+  76 of 378 windows of ``fuling_frm`` and 87 of 435 of ``fuling_frm_400g``, with no judged marker.
+
+The README lists the open items as they stand.
+
+Release 1.2
+===========
 
 Release 1.2 makes each build ready for late changes and makes the first one. Spare clusters
 on a grid of at most 30 um join the base layout of both builds, and the base's RTL and scripts
@@ -9,12 +219,12 @@ configuration error flag, by rewiring spare and tie cells of each build's routed
 alone (Fuling-FRM plan, Spare cells and Metal revision). The base keeps the RTL, testbench and
 model of release 1.0 and the clock gating of release 1.1.
 
-===================  =========  ===============  ========================  ====================
-build                instances  die (um)         base layout               metal revision
-===================  =========  ===============  ========================  ====================
-``fuling_frm``       3          260.28 x 130.14  run 26, 42 spare clusters 12 spares, 30 nets
-``fuling_frm_400g``  4          286.74 x 143.37  run 29, 46 spare clusters 15 spares, 34 nets
-===================  =========  ===============  ========================  ====================
+===================  =========  ===============  ==========================  ====================
+build                instances  die (um)         base layout                 metal revision
+===================  =========  ===============  ==========================  ====================
+``fuling_frm``       3          260.28 x 130.14  run 26, 42 spare clusters   12 spares, 30 nets
+``fuling_frm_400g``  4          286.74 x 143.37  run 29, 46 spare clusters   15 spares, 34 nets
+===================  =========  ===============  ==========================  ====================
 
 The release runs were made from clean clones with an empty build folder, with the release
 bars: ``fuling_frm`` at commit b894e22 (``make signoff-fuling_frm``) and ``fuling_frm_400g`` at
@@ -26,7 +236,7 @@ the project's own checks pass on every layout (the run records, Spare cells and 
 revision, give the verdicts and the earlier attempts).
 
 Against release 1.1
-===================
+-------------------
 
 Each figure comes from the build's release runs ([S]), the clock table of the hand-off
 ([H]) or Power by unit of BUILD ([P]). The release 1.1 figures are that release's runs 22
@@ -78,7 +288,7 @@ registers, an input whose budget the specification fixes.
 (e) rests on the SRAMs' typical-only views, so it is an estimate.
 
 The patch to the bench and model
-================================
+--------------------------------
 
 The metal revision's change to the released testbench and reference model is a patch
 (``eco/bench.patch``), applied with the RTL patch to a copy (``make eco-bench``). The model's
@@ -102,9 +312,10 @@ STICKY[12] or ID (``make eco-bench-base``), and all twelve runs pass on the patc
 builds.
 
 What is open
-============
+------------
 
-The open items are listed in the README under "Closed and open".
+The open items of release 1.2 are listed in the README at commit c082909, under "Closed and
+open".
 
 Release 1.1
 ===========
@@ -160,8 +371,8 @@ reset only where its bank has a reset, and the block's power now follows its tra
 What is open
 ------------
 
-The open items are listed in the README under "Closed and open". The sign-off runs of this
-release were made in the working tree with the layouts' build folder, not from a clean clone.
+The open items of release 1.1 are listed in the README at commit 6c66c00, under "Closed and
+open". The sign-off runs of this release were made in the working tree with the layouts' build folder, not from a clean clone.
 
 Release 1.0
 ===========
