@@ -9,36 +9,42 @@ Configuration, the resets, the clocks other than the lane clocks, and scan are o
 edge. Nothing is on the east edge. The behaviour at the ports is given in the Fuling-FRM
 interface specification, and the floorplan, budgets and clock trees in the Fuling-FRM plan.
 
-Two builds are handed off as production blocks, and every figure below names the build and
-the run it comes from. Release 1.2 hands off the metal revision of each build: the base layout
-carries spare cells (Spare cells), and an ECO on them raises ID to 0x46524D02 and adds the
-STICKY[12] configuration error flag, in metal only. The ports, the pin order and the pin
-places are those of release 1.1, whose clock gating the base keeps (Clock gates). Figures of
-release 1.1's layouts, runs 22 and 21, are marked as such where they were not made again.
+Two builds are handed off as production blocks, and the four-instance build comes in two
+speed grades. Every figure below names the build and the run it comes from. Release 2.0 is a
+base revision. The ID 0x46524D02 and the STICKY[12] configuration error flag, which release 1.2
+added in metal, are now in the RTL, and both builds are laid out again from it. The ports, the
+pin order and the pin places are those of releases 1.1 and 1.2 (Pins), and the clock gating of
+release 1.1 stays (Clock gates).
 
-The base layouts, run 26 of the default build and run 29 of the 400G build, and their metal
-revisions passed their whole sign-off runs with the release bars and the project's own checks.
+The 2.0 layouts, run 30 of each build, are signed off at three levels: ``fuling_frm``,
+``fuling_frm_400g`` at 914 ps and ``fuling_frm_400g_fast`` at 800 ps. The figures come from
+whole sign-off runs with ``--record`` on main at commit 8f33ef0, called the record runs of run
+30 below, and from the project's own checks on the same layouts. All three record runs ended in
+SIGNOFF PASS, each with 29 checks passed. No release run from a clean clone has been made for
+2.0 yet.
 
 ==========================  ===============================  ===============================
                             ``fuling_frm`` (default)         ``fuling_frm_400g``
 ==========================  ===============================  ===============================
 FlexO instances             3                                4
 modulations                 200G, 300G                       200G, 300G, 400G
+core_clk                    914 ps                           914 ps, or 800 ps in the
+                                                             1.25 GHz grade
 scan chains                 16 (4 lane, 12 core)             18 (4 lane, 14 core)
 die (um)                    260.28 x 130.14                  286.74 x 143.37
-cells after synthesis       53,683                           63,434
+cells after synthesis       53,325                           63,525
 inferred clock gates        466, on 9,877 flops              611, on 13,004 flops
-spare clusters              42                               46
-layout                      run 26 and its ECO               run 29 and its ECO
-whole sign-off runs         ``build/signoff-whole`` (base),  ``build/signoff-whole-400g``,
-                            ``build/signoff-eco`` (ECO)      ``build/signoff-eco-400g``
+spare clusters              42, all unused                   46, all unused
+layout                      run 30                           run 30
+whole sign-off runs         ``build/signoff-fuling_frm``     ``build/signoff-fuling_frm_400g``,
+                                                             ``build/signoff-fuling_frm_400g_fast``
 ==========================  ===============================  ===============================
 
 Runs 14 to 22 are recorded in "Clock gating", runs 23 to 29 in "Spare cells and the metal
-revision". A group that must carry 400G needs
-``fuling_frm_400g``, because the default build has no 400G mode. The two builds have the same
-ports apart from the width of ``scan_in`` and ``scan_out``, and the same pin order, but the
-pins stand at different places (Pins).
+revision", and the work on the 2.0 layouts in "Run 12: the 2.0 layouts and the configuration
+window". A group that must carry 400G needs ``fuling_frm_400g``, because the default build has
+no 400G mode. The two builds have the same ports apart from the width of ``scan_in`` and
+``scan_out``, and the same pin order, but the pins stand at different places (Pins).
 
 Clocks
 ======
@@ -48,20 +54,23 @@ Core clock
 
 The budgets of the FEC and configuration ports count from the mean arrival of ``core_clk`` at
 our port registers, so the FEC encoder, the host PCS and the management logic must be balanced
-to that arrival at each corner. Sign-off measures it on its own extracted parasitics:
+to that arrival at each corner. The arrival is a property of the layout, so the two grades of
+the four-instance build share it. Sign-off measures it on its own extracted parasitics:
 
-===================================  ==============  ===================
-core_clk at the port registers (ps)  ``fuling_frm``  ``fuling_frm_400g``
-===================================  ==============  ===================
-mean arrival, SS                     331.6           328.2
-mean arrival, TT                     247.6           247.4
-mean arrival, FF                     199.9           201.3
-largest offset from the mean         11.9 (SS)       9.5 (SS)
-===================================  ==============  ===================
+===================================  ==================  ===================
+core_clk at the port registers (ps)  ``fuling_frm``      ``fuling_frm_400g``
+===================================  ==================  ===================
+mean arrival, SS                     326.9               333.2
+mean arrival, TT                     244.1               249.0
+mean arrival, FF                     197.1               201.3
+largest offset from the mean         12.6 (FF)           11.6 (SS)
+===================================  ==================  ===================
 
-The arrivals come from the release sign-off run of each build's metal revision (``clocks``
-check, ``port_skew`` items of mode ``func``), over 577 port registers in the default build and
-581            in the 400G build. Sign-off allows an offset of at most 45.7 ps.
+The arrivals come from the record run of each level on run 30 (``clocks`` check, ``port_skew``
+items of mode ``func``), over 573 port registers in the default build and 581 in the 400G
+build. Sign-off allows an offset of at most 45.7 ps at 914 ps and 40.0 ps at 800 ps, and the
+record run of ``fuling_frm_400g_fast`` found the same arrivals and offsets as that of
+``fuling_frm_400g``.
 
 The tree as a whole must lie inside the window of 300 to 350 ps at SS with at most 80 ps of
 skew, each clock pin taken at its nominal arrival (midway between the early and late
@@ -69,22 +78,44 @@ analyses). The clock pins are those of every flop, behind a clock gate or not, a
 SRAM macros. The gates' own clock pins are not counted. The nominal arrivals at SS are these:
 
 ==========================  ===============================  ===============================
-core_clk tree, nominal, SS  ``fuling_frm`` (run 26, ECO)     ``fuling_frm_400g`` (run 29, ECO)
+core_clk tree, nominal, SS  ``fuling_frm`` (run 30)          ``fuling_frm_400g`` (run 30)
 ==========================  ===============================  ===============================
-on sign-off's parasitics    317.8 to 345.4 ps, mean 331.6,   318.7 to 340.8 ps, mean 328.2,
-                            skew 27.6 ps                     skew 22.2 ps
-on the flow's parasitics    313.9 to 342.0 ps, skew 28.1 ps  313.8 to 336.8 ps, skew 23.0 ps
-clock pins                  16,239                           20,446
+on sign-off's parasitics    311.2 to 340.6 ps, mean 326.9,   319.8 to 346.4 ps, mean 333.2,
+                            skew 29.4 ps                     skew 26.6 ps
+on the flow's parasitics    310.6 to 335.8 ps, skew 25.2 ps  316.7 to 341.3 ps, skew 24.6 ps
+clock pins                  16,215                           20,422
 ==========================  ===============================  ===============================
 
-The figures on the flow's parasitics are the tree check of each metal revision (``make
-check-trees``). Those on sign-off's parasitics are the clock table of the hand-off, which
-``make clock-table`` makes with the same tree check on the SS parasitics of a sign-off run of
-the metal revision. The metal revision's STICKY[12] flop is the one clock pin that the base
-layout lacks. The standalone constraints of the hand-off are written on the flow's
-parasitics, so their arrivals are a few ps earlier than sign-off's (329.3 ps against 331.6 ps
-for the default build at SS). The Hand-off document, section "Standalone constraints", gives the
-reason and the size of the difference.
+The figures on the flow's parasitics are the tree check of each layout (``make check-trees``).
+Those on sign-off's parasitics are the clock table of the hand-off, which ``make clock-table``
+makes with the same tree check on the SS parasitics of the record runs of ``fuling_frm`` and
+``fuling_frm_400g`` on run 30. The standalone constraints of the hand-off are written on the
+flow's parasitics, so their arrivals differ by a few ps from sign-off's (323.3 ps against
+326.9 ps for the default build at SS). The Hand-off document, section "Standalone
+constraints", gives the reason and the size of the difference.
+
+1.25 GHz grade
+--------------
+
+The four-instance build can be clocked at 800 ps (1.25 GHz), for a DSP bin with a faster line
+symbol clock. The layout is the same, and so are the clock trees, the pins and every port
+budget of the interface specification, which are given in ps and not as shares of the period.
+Only ``core_clk``'s period and its setup uncertainty (24 ps against 27.5 ps) change, so the
+block keeps less of each core cycle for itself:
+
+========================  ======  ======
+room inside the block     914 ps  800 ps
+========================  ======  ======
+FEC output                427 ps  316 ps
+``fec_req`` input         522 ps  411 ps
+configuration, each way   387 ps  276 ps
+========================  ======  ======
+
+The hand-off has standalone constraints of each grade, ``fuling_frm_func_CORNER.sdc`` at
+914 ps and ``fuling_frm_fast_func_CORNER.sdc`` at 800 ps, and the ``shift`` files serve both.
+The project's own constraints are ``constraints/fuling_frm_func.sdc`` and
+``constraints/fuling_frm_fast_func.sdc``, each of which sets the core clock and reads the
+shared functional file. The lane clocks and the scan clock are the same at both grades.
 
 Lane clocks
 -----------
@@ -98,20 +129,22 @@ other and need no balancing against anything. The lane domains have no clock gat
 own rx trees are kept shallow, because each lane input bit needs a delay inside the block
 about equal to the rx insertion at FF to meet hold (Fuling-FRM plan, Timing budgets):
 
-===========================================  ======  ======  ======  ======
-mean arrival at the port registers, SS (ps)  rxclk0  rxclk1  rxclk2  rxclk3
-===========================================  ======  ======  ======  ======
-``fuling_frm``, run 26 ECO sign-off          115.5   120.3   124.5   128.3
-``fuling_frm_400g``, run 29 ECO sign-off     116.0   117.7   123.1   127.6
-===========================================  ======  ======  ======  ======
+===========================================  =========  =========  =========  =========
+mean arrival at the port registers, SS (ps)  rxclk0     rxclk1     rxclk2     rxclk3
+===========================================  =========  =========  =========  =========
+``fuling_frm``, run 30, record run           119.7      118.0      125.8      126.9
+``fuling_frm_400g``, run 30, record run      120.9      118.5      121.8      122.4
+===========================================  =========  =========  =========  =========
 
-At FF the means are 68.4 to 74.9 ps (default) and 69.5 to 74.4 ps (400G). In release 1.1 the
-400G build's rxclk3 tree was about 40 ps deeper than the others, because lane 3's reset
-handshake registers had been placed in lane 1's channel. A placement region now keeps them
-beside lane 3. On the default build the worst lane input path has +313.9 ps of setup slack
-at SS and +38.8 ps of hold slack at FF, and on the 400G build +327.8 ps and +34.7 ps. These
-slacks are those of the worst-path excerpts (``make paths``), taken from the sign-off run of
-each metal revision or from our own timing sessions on its SS and FF parasitics.
+At FF the means are 71.1, 69.7, 74.5 and 74.1 ps in the default build and 71.5, 70.7, 72.4 and
+72.5 ps in the 400G build, from the same runs. In release 1.1 the 400G build's rxclk3 tree was
+about 40 ps deeper than the others, because lane 3's reset handshake registers had been placed
+in lane 1's channel. A placement region keeps them beside lane 3. On the default build the
+worst lane input path has +324.1 ps of setup slack at SS and +36.0 ps of hold slack at FF, and
+on the 400G build +326.3 ps and +36.9 ps. All four come from the record runs of run 30. Those
+of the 400G build are also in its worst-path excerpts (``make paths``). The default build's
+excerpts have not been made again for 2.0, so its two slacks were read from the record run's
+own timing reports.
 
 Scan clock
 ----------
@@ -126,9 +159,11 @@ Pins
 Every signal pin is a 0.024 x 0.084 um shape, on M4 on the west edge and on M5 on the north
 and south edges. The positions below are pin centres along the edge, measured from the die's
 south-west corner (x on the north and south edges, y on the west edge), in um. They were read
-from the final DEF of each build in release 1.1 (run 22 and run 21). The base layouts of
-release 1.2 have the same pins (the pin sections of the final DEFs are identical), and the
-metal revision moves none. Every bus runs with bit 0 at the low end, west or south.
+from the final DEF of each build in release 1.1 (run 22 and run 21), and release 1.2 kept them.
+The 2.0 layouts have the same outline and pin script, and the abstracts written from them for
+the hand-off hold the same pins as those of release 1.2. The pin sections of the final DEFs
+of run 30 were read again for these notes and give every position in the tables below. Every
+bus runs with bit 0 at the low end, west or south.
 
 West edge, from south to north:
 
@@ -257,17 +292,15 @@ Registers.
 ================  ==============  ==============================================================
 register          address         use in integration
 ================  ==============  ==============================================================
-ID, INFO          0x000, 0x004    ID 0x46524D02 in the metal revision of 1.2 (0x46524D01 in
-                                  the base layers), INFO[2:0] the instance count, INFO[15:8]
-                                  the scan chains
+ID, INFO          0x000, 0x004    ID 0x46524D02 (0x46524D01 in releases 1.0 and 1.1),
+                                  INFO[2:0] the instance count, INFO[15:8] the scan chains
 CONTROL           0x010           modulation: 0 200G, 1 300G, 2 400G (400G build only)
 RESTART           0x014           write 1 to load CONTROL, the slot map and the lane map
 SLOT_MAP0 to 2    0x020 to 0x028  80 equipped-slot bits, at most 20 per active instance
 LANE_MAP          0x030           physical lane of each logical lane
 STATUS            0x040           [3:0] lane locked, [4] aligned, [5] primed, [9:8] modulation
-STICKY            0x044           fault flags, cleared by writing ones; in the metal revision
-                                  STICKY[12] flags every request answered with a non-zero
-                                  status
+STICKY            0x044           fault flags, cleared by writing ones; STICKY[12] flags
+                                  every request answered with a non-zero status
 counters          0x050 to 0x074  slips, marker losses and deskew errors (16-bit, saturating),
                                   cleared by a write of 1 to COUNTER_CLEAR (0x074)
 ================  ==============  ==============================================================
@@ -288,8 +321,8 @@ The block has five active-low resets on the west edge, ``core_rst_n`` and ``lane
 ``lane3_rst_n``. They are independent and may be asserted and released in any order. Each
 enters only its own reset synchronizer, and is timed with a 600 ps maximum delay
 and no hold check, so they can come from any clock domain of the parent. Sign-off's recovery
-checks pass with at least +307.8 ps (default) and +406.7 ps (400G) at SS, on the release runs
-of the metal revisions.
+checks pass with at least +337.9 ps (default) and +362.9 ps (400G, at 914 ps and at 800 ps)
+at SS, in the record runs of run 30.
 
 ``core_rst_n`` passes a two-stage synchronizer on ``core_clk`` that synchronizes both assertion
 and release, because its output also gates ``cfg_req_ready``, ``cfg_rsp_valid`` and
@@ -337,25 +370,26 @@ their registers load in nearly every lane cycle. The gates are inside the block,
 at the ports shows them. The rules by which a bank gets a gate are in the Fuling-FRM plan,
 section Clock gating.
 
-================================================  ==============  ===================
-inferred gates (flops behind them)                ``fuling_frm``  ``fuling_frm_400g``
-================================================  ==============  ===================
-assemblers (payload queue, frame words)           294 (6,213)     392 (8,284)
-gearboxes (window)                                136 (3,120)     182 (4,160)
-configuration registers                           24 (406)        24 (406)
-distributor, deskew, slot remover, frame buffers  12 (138)        13 (154)
-total                                             466 (9,877)     611 (13,004)
-================================================  ==============  ===================
+================================================  ==================  ===================
+inferred gates (flops behind them)                ``fuling_frm``      ``fuling_frm_400g``
+================================================  ==================  ===================
+assemblers (payload queue, frame words)           294 (6,213)         392 (8,284)
+gearboxes (window)                                136 (3,120)         182 (4,160)
+configuration registers                           24 (406)            24 (406)
+distributor, deskew, slot remover, frame buffers  12 (138)            13 (154)
+total                                             466 (9,877)         611 (13,004)
+================================================  ==================  ===================
 
-Each gate is counted with the unit of its first flop, as listed gate by gate with Clock gate
-enable share of fuling_frm and of fuling_frm_400g. The final layouts have the same gates, each
-on as many flops.
+The counts are those of the synthesized 2.0 netlists that run 30 was laid out from, and the
+final layouts of run 30 have the same gates, each on as many flops. Each gate is counted with
+the unit of its first flop. The counts equal those of the release 1.1 netlists, whose gates are
+listed one by one in Clock gate enable share of fuling_frm and of fuling_frm_400g.
 
 Every gate is placed beside its bank. The distance from a gate to the middle of its flops is
-1.4 um at the median in both builds, and 90% of the gates lie within 2.5 um (default) and
-2.4 um (400G). The few far ones serve spread banks of the configuration unit, at most 40.3 um
-(default) and 48.1 um (400G) away (``make gate-placement`` on the final database of each
-metal revision).
+1.4 um (default) and 1.5 um (400G) at the median, and 90% of the gates lie within 2.7 um and
+2.4 um. A few lie farther away. The farthest in both builds is a gate of the deskew unit on
+10 flops, 42.6 um (default) and 26.1 um (400G) from their middle (``make gate-placement`` on
+the final database of run 30 of each build).
 
 The integration must take four things into account:
 
@@ -384,25 +418,22 @@ Every flop but the 18 of the reset synchronizers is a scan flop. Each lane has o
 own clock, and the core has the rest. No chain crosses a clock domain, so there are no lockup
 latches. The chain lengths were counted by the chain check (``make check-floorplan``) and
 confirmed by the scan shift simulation, which shifted a pattern through every chain of the
-final netlist of each build's metal revision, on runs 26 and 29 (``make check-scan-sim``).
+final netlist of each build on run 30 (``make check-scan-sim``). Every chain of both builds
+shifted correctly.
 
 ==================  ==================================  ==================================
-                    ``fuling_frm`` (run 26)             ``fuling_frm_400g`` (run 29)
+                    ``fuling_frm`` (run 30)             ``fuling_frm_400g`` (run 30)
 ==================  ==================================  ==================================
 lane chains 0 to 3  724 flops each, one per lane clock  724 flops each, one per lane clock
-core chains         12 (chains 4 to 15), 1,351 or       14 (chains 4 to 17), 1,458 or
-                    1,352 flops                         1,459 flops
-scan flops          19,114 (19,113 in the base layers)  23,320 (23,319 in the base layers)
-chain of the flag   chain 4, 1,351 flops in the base    chain 4, 1,458 flops in the base
-                    layers, 1,352 in the metal          layers, 1,459 in the metal
-                    revision                            revision
-load at 100 MHz     1,352 shifts, 13.52 us              1,459 shifts, 14.59 us
+core chains         12 (chains 4 to 15) of              14 (chains 4 to 17) of
+                    1,349 or 1,350 flops                1,457 or 1,458 flops
+scan flops          19,090                              23,296
+load at 100 MHz     1,350 shifts, 13.50 us              1,458 shifts, 14.58 us
 ==================  ==================================  ==================================
 
-The metal revision's STICKY[12] flag is a scan flop right behind ``u_config.sticky_write`` on
-chain 4, so that chain is one flop longer than in the base layers and its inversion parity
-flips. The chain listing of the metal revision is in the hand-off (``scan_chains.txt``), and a
-tester must take it, not the base's. The spare flops that the ECO left are on no chain.
+The STICKY[12] flag is an ordinary scan flop of the base, stitched by location like the
+others. No metal revision changes the chains in 2.0, so the chain listing in the hand-off
+(``scan_chains.txt``) is the one a tester must take. The spare flops are on no chain.
 
 For shift, set ``scan_mode`` = 1 and ``scan_en`` = 1 and clock ``scan_clk`` at 10 ns.
 ``scan_mode`` selects ``scan_clk`` at all five clock muxes, and ``scan_en`` selects each flop's
@@ -422,92 +453,86 @@ of the RTL. For a chain of L flops, counting position k = 1 at ``scan_in``:
 * the value captured at position k leaves ``scan_out`` after L - k further shifts, inverted
   when L - k is even.
 
-The lane chains (724) therefore pass a bit through unchanged, and so do the core chains of
-1,352 and 1,458 flops, while those of 1,351 and 1,459 flops invert it. The order of the flops
-in each chain is the netlist's own, from ``scan_in`` through the SI pins.
+A chain of even length therefore passes a bit through unchanged, and one of odd length inverts
+it. In the default build chains 4, 6, 8, 10, 12 and 14 (1,349 flops) invert, and in the 400G
+build chains 4 to 9 and 11 to 16 (1,457 flops). The lane chains and the other core chains
+(1,350 and 1,458 flops) do not. The order of the flops in each chain is the netlist's own, from
+``scan_in`` through the SI pins.
 
 In shift every port has a budget of 0 to 3,000 ps on its domain's shift clock, counted as in
 the functional mode from the clock's mean arrival at the port registers. Because ``scan_clk``
-crosses the die from the west edge to each mux, that arrival at SS is 394.3 ps for the core
-and 247.1 to 432.1 ps for the lanes in the default build, and 415.8 ps and 281.0 to 474.4 ps
-in the 400G build (release sign-off runs of the metal revisions, mode ``shift``). In the functional mode
-``scan_in`` and ``scan_out`` are timed on their chain's clock against budgets of 0 to 200 ps,
-so a parent that reuses these pins must keep to them.
+crosses the die from the west edge to each mux, that arrival at SS is 395.8 ps for the core
+and 271.7 to 436.6 ps for the lanes in the default build, and 391.4 ps and 254.4 to 421.2 ps in
+the 400G build (record runs of run 30, mode ``shift``). The shift constraints are the same at
+both grades. In the functional mode ``scan_in`` and ``scan_out`` are timed on their chain's
+clock against budgets of 0 to 200 ps, so a parent that reuses these pins must keep to them.
 
 Spare cells
 ===========
 
 Both builds carry spare clusters on a grid of at most 30 um over the core (Fuling-FRM plan,
-Spare cells), for a later metal-only fix. The metal revision of release 1.2 took 12 spares in
-the default build and 15 at four instances, one of them a buffer that mends a scan hop's hold.
-These are left:
+Spare cells), for a later metal-only fix. Release 2.0 uses none of them, so every spare of the
+plan is free:
 
 =========================  ================  ===================
 spare cell                 ``fuling_frm``    ``fuling_frm_400g``
 =========================  ================  ===================
 clusters                   42                46
-``SDFHx1`` scan flop       83                91
-``NAND2xp5``               81                89
-``NOR2xp33``               83                91
-``AND2x2``                 41                45
-``OR2x2``                  40                43
-``NOR3xp33``               41                45
-``AOI21xp5``               41                45
+``SDFHx1`` scan flop       84                92
+``NAND2xp5``               84                92
+``NOR2xp33``               84                92
+``AND2x2``                 42                46
+``OR2x2``                  42                46
+``NOR3xp33``               42                46
+``AOI21xp5``               42                46
 ``OAI21xp5``               42                46
 ``AOI22xp5``               42                46
 ``XOR2xp5``                42                46
-``INVx1``                  83                90
-``BUFx4f``                 41                44
+``INVx1``                  84                92
+``BUFx4f``                 42                46
 =========================  ================  ===================
 
 Every spare input is tied low through its cluster's ``TIELOx1``, every output is open, and the
-spare flops' clocks are tied, so they draw leakage only.
+spare flops' clocks are tied, so they draw leakage only. A metal revision on these spares
+would bring its own chain listing, if it put a spare flop on a chain.
 
 Power and IR drop
 =================
 
-Functional power comes from the release sign-off run of each build's metal revision, on the
-testbench's workload run (every slot of the largest modulation, requests at the ceiling), at
-TT. The activity comes from a simulation without cell delays, so glitch power is left out.
-The static drop is sign-off's, with ideal supplies at the M7 straps and 3% (21 mV at 0.7 V)
-allowed per rail.
+Functional power comes from the record sign-off run of each level, on the testbench's
+workload run (every slot of the largest modulation, requests at the ceiling), at TT. The
+activity comes from a simulation without cell delays, so glitch power is left out. The static
+drop is sign-off's, with ideal supplies at the M7 straps and 3% (21 mV at 0.7 V) allowed per
+rail.
 
-===============================  ===============  ===================
-figure                           ``fuling_frm``   ``fuling_frm_400g``
-===============================  ===============  ===================
-workload                         300G             400G
-power, func, TT                  108.07 mW        120.92 mW
-of which the SRAM macros         72.96 mW         79.04 mW
-static drop, VDD                 2.11% (14.7 mV)  2.21% (15.4 mV)
-static drop, VSS                 2.21% (15.5 mV)  1.98% (13.9 mV)
-power, shift, TT (our estimate)  15.4 mW (1.1)    17.7 mW (1.1)
-===============================  ===============  ===================
+===============================  ===================  ===================  ===================
+figure                           ``fuling_frm``       ``fuling_frm_400g``  at 800 ps
+===============================  ===================  ===================  ===================
+workload                         300G                 400G                 400G
+power, func, TT (e)              108.26 mW            121.05 mW            130.59 mW
+of which the SRAM macros (e)     72.96 mW             79.01 mW             84.06 mW
+static drop, VDD (e)             1.94% (13.6 mV)      2.34% (16.3 mV)      2.75% (19.3 mV)
+static drop, VSS (e)             2.24% (15.7 mV)      2.12% (14.9 mV)      2.51% (17.5 mV)
+power, shift, TT (e)             14.55 mW             16.60 mW             as at 914 ps
+of which the SRAM macros (e)     6.53 mW              6.93 mW              as at 914 ps
+===============================  ===================  ===================  ===================
 
-The functional power now depends on the traffic. A gated bank is clocked only in the cycles in
-which it loads, so the block draws less with fewer equipped slots, at a lower modulation or
-with fewer requests, and more as the traffic rises again. The workload run is the busiest case
-of the testbench, and its figure is the one to plan the supply for. On that run the registers
-receive 54% (default) and 50% (400G) of the clock edges, and in the 200G run 45% and 37%
-(Clock gate enable share of fuling_frm and of fuling_frm_400g). Release 1.0, which clocked
-every register in every cycle, drew 122.6 mW and 140.0 mW on the same run.
+(e) rests on the SRAM views, so it is an estimate (Estimates on the SRAM views). The functional
+power depends on the traffic. A gated bank is clocked only in the cycles in which it loads, so
+the block draws less with fewer equipped slots, at a lower modulation or with fewer requests,
+and more as the traffic rises again. The workload run is the busiest case of the testbench, and
+its figure is the one to plan the supply for. On the workload run of the release 1.1 netlists
+the registers received 54% (default) and 50% (400G) of the clock edges, and in the 200G run 45%
+and 37% (Clock gate enable share of fuling_frm and of fuling_frm_400g). Release 1.0, which
+clocked every register in every cycle, drew 122.6 mW and 140.0 mW on the same run.
 
-Sign-off measures power in the functional mode only, so the shift figures are our estimate,
-made for these notes with OpenSTA's ``report_power`` on each build's final netlist of release
-1.1 (run 22 and run 21) and the TT parasitics of its sign-off run, under the project's shift
-constraints. It was not made again on the layouts of release 1.2, whose spare cells draw
-leakage only. We
-assumed that ``scan_clk`` runs at 100 MHz through all five trees, that the output of every scan
-flop and every SRAM macro changes in half the shift cycles (random fill), that ``scan_in`` does
-the same, and that the functional inputs and the reset synchronizers stand still. In shift
-every clock gate is open through its test enable, so the gated banks are clocked in every shift
-cycle. The timer does not carry the mode's constant inputs into its activities, so we gave
-every driver that the shift constraints hold constant (``scan_mode``, ``scan_en``, the clock
-mux selects, the released resets) its value with no toggles, and every gate's output the full
-rate of ``scan_clk``. The timer spreads the remaining activity through the logic without
-vectors. With no data activity at all, the clocks, leakage and the macros' clock power alone
-come to 10.3 mW (default) and 11.6 mW (400G), so the estimate scales roughly linearly between
-the two with the fill's toggle rate. Of the 15.4 mW and 17.7 mW, 6.7 mW and 7.1 mW are the
-macros as their Liberty views state them. The shift drop was not analysed.
+The shift figures come from the scan shift simulation of each build's final netlist with
+``scan_clk`` at 10 ns. Once every chain held random data, the testbench dumped the switching of
+the last 256 shifts, and a power session at TT read that dump with the flow's parasitics and
+the shift constraints (Shift-mode power at TT of the 2.0 layouts). Outside the macros the
+default build draws 8.02 mW in shift, and the 400G build 9.67 mW. In shift every clock gate is
+open through its test enable, so the gated banks are clocked in every shift cycle. The shift
+drop was not analysed. Release 1.1's hand estimate had been 15.4 mW and 17.7 mW.
 
 Estimates on the SRAM views
 ===========================
@@ -530,8 +555,9 @@ Hand-off views
 ==============
 
 The views of each build (GDS, DEF, the layout database, final netlist, SPEF, abstract, timing
-models at SS, TT and FF, and standalone constraints of both modes at each corner) are built
-by ``make handoff`` and described, with the committed text views and their manifest, in the
+models at SS, TT and FF, and standalone constraints of both modes at each corner, with those
+of the 800 ps grade for the four-instance build) come from each build's base layout. They are
+built by ``make handoff`` and described, with the committed text views and their manifest, in the
 Hand-off document. The timing models and standalone constraints are made on the flow's own
 extraction, so slacks read with them can differ from sign-off's by a few ps (Hand-off,
 Standalone constraints).
