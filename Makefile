@@ -241,26 +241,38 @@ ci-layout:
 
 # Whole sign-off and the own checks on each level
 # Both layouts and their hand-off views are built first. The three sign-off
-# runs then go side by side, which is as many whole runs as the memory holds.
-# The four-instance layout is signed off at both grades, and its own checks,
-# which read no clock period, run once.
+# runs then go side by side, which is as many whole runs as the memory holds,
+# and read the built layouts without remaking them, since two makes of the
+# four-instance build would race on its stamps. The four-instance layout is
+# signed off at both grades, and its own checks, which read no clock period,
+# run once.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-layouts signoff-level signoff-fuling_frm signoff-fuling_frm_400g signoff-fuling_frm_400g_fast
+SIGNOFF_LEVELS := fuling_frm fuling_frm_400g fuling_frm_400g_fast
+.PHONY: signoff-layouts signoff-level signoff-run $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
 signoff:
 	$(MAKE) -j2 signoff-layouts-fuling_frm signoff-layouts-fuling_frm_400g
-	$(MAKE) -j3 signoff-fuling_frm signoff-fuling_frm_400g signoff-fuling_frm_400g_fast
+	$(MAKE) -j3 $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
 
 signoff-layouts-%:
 	$(MAKE) gds BUILD=$*
 	$(MAKE) -j4 handoff-text BUILD=$*
 
+# One level, its layout made first where needed
 signoff-fuling_frm signoff-fuling_frm_400g:
-	$(MAKE) signoff-level BUILD=$(@:signoff-%=%)
+	$(MAKE) signoff-layouts-$(@:signoff-%=%)
+	$(MAKE) signoff-run-$(@:signoff-%=%)
 
 signoff-fuling_frm_400g_fast:
-	$(MAKE) signoff-level BUILD=fuling_frm_400g LEVEL=fuling_frm_400g_fast OWN_CHECKS=
+	$(MAKE) signoff-layouts-fuling_frm_400g
+	$(MAKE) signoff-run-fuling_frm_400g_fast
+
+signoff-run-fuling_frm signoff-run-fuling_frm_400g:
+	$(MAKE) signoff-run BUILD=$(@:signoff-run-%=%)
+
+signoff-run-fuling_frm_400g_fast:
+	$(MAKE) signoff-run BUILD=fuling_frm_400g LEVEL=fuling_frm_400g_fast OWN_CHECKS=
 
 OWN_CHECKS ?= check-trees check-gray check-slvt check-util check-floorplan check-scan-sim check-reset-x
-signoff-level: gds handoff-text
+signoff-run:
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(if $(OWN_CHECKS),$(MAKE) $(OWN_CHECKS))
