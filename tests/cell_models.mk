@@ -1,11 +1,11 @@
 # Cell model case, run from the project root:
-#   make -f tests/cell_models.mk cell-model-case           the case in Verilator, with Poppy as control
+#   make -f tests/cell_models.mk cell-model-case           the case in Verilator, with the netlist simulator as control
 #   make -f tests/cell_models.mk cell-model-case-selftest  the case must fail on its bad inputs
 #
 # The netlist of tests/cases/cell_models is the core reset synchronizer of the routed netlist:
 # two DFFHQNx1 on one clock, the second fed from the first's QN. Verilator runs it with the
-# kit's own Verilog models and the bench's options; Poppy runs the same files. Each must
-# print what it saw, and the target fails unless Verilator shows the early step and Poppy
+# kit's own Verilog models and the bench's options; the netlist simulator runs the same files. Each must
+# print what it saw, and the target fails unless Verilator shows the early step and the netlist simulator
 # the two edges that the Liberty function gives.
 
 CELL_CASE_DIR = tests/cases/cell_models
@@ -37,10 +37,10 @@ cell-model-case:
 	@taskset -c $(firstword $(subst -, ,$(CELL_CASE_CPUS))) $(CELL_CASE_OUT)/verilator/Vcell_case_tb \
 	  > $(CELL_CASE_OUT)/verilator.log 2>&1 \
 	  || { tail -n 20 $(CELL_CASE_OUT)/verilator.log; echo "cell-model-case: the Verilator run failed"; exit 1; }
-	@printf '%s\n' $(addprefix -v ,$(abspath $(CELL_CASE_MODELS))) $(abspath $(CELL_CASE_FILES)) > $(CELL_CASE_OUT)/poppy.f
-	@$(call simulate_netlist,cell_case_tb,$(CELL_CASE_OUT)/poppy.f,$(CELL_CASE_DIR),$(CELL_CASE_OUT)/poppy.log,$(CELL_CASE_OUT)) \
-	  || { tail -n 20 $(CELL_CASE_OUT)/poppy.log; echo "cell-model-case: the Poppy run failed"; exit 1; }
-	@python3 $(CELL_CASE_DIR)/judge.py $(CELL_CASE_OUT)/verilator.log $(CELL_CASE_OUT)/poppy.log
+	@printf '%s\n' $(addprefix -v ,$(abspath $(CELL_CASE_MODELS))) $(abspath $(CELL_CASE_FILES)) > $(CELL_CASE_OUT)/simulator.f
+	@$(call simulate_netlist,cell_case_tb,$(CELL_CASE_OUT)/simulator.f,$(CELL_CASE_DIR),$(CELL_CASE_OUT)/simulator.log,$(CELL_CASE_OUT)) \
+	  || { tail -n 20 $(CELL_CASE_OUT)/simulator.log; echo "cell-model-case: the netlist simulator run failed"; exit 1; }
+	@python3 $(CELL_CASE_DIR)/judge.py $(CELL_CASE_OUT)/verilator.log $(CELL_CASE_OUT)/simulator.log
 
 # Bad inputs: ORFS's own DFFHQNx1 model (dff.v, a flop written with a non-blocking update), with
 # which Verilator follows the Liberty function and the case must say so and fail; and a model

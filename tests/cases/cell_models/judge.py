@@ -1,6 +1,6 @@
-"""Judge of the cell model case: reads the Verilator and Poppy logs of cell_case_tb, prints one
+"""Judge of the cell model case: reads the Verilator and netlist simulator logs of cell_case_tb, prints one
 line for each simulator that says what it saw, and exits 1 unless Verilator shows the fault
-(u_rst takes u_meta's new QN at the release edge) and Poppy, the control, does not."""
+(u_rst takes u_meta's new QN at the release edge) and the netlist simulator, the control, does not."""
 import re
 import sys
 
@@ -24,7 +24,7 @@ def read(path, name):
 
 
 def main():
-    verilator_log, poppy_log = sys.argv[1:3]
+    verilator_log, simulator_log = sys.argv[1:3]
     ok = True
     release, mismatches, rise_edge, rise_time = read(verilator_log, "Verilator")
     t, rst_d, rst_qn, liberty = release.group(2), release.group(6), release.group(8), release.group(9)
@@ -38,18 +38,18 @@ def main():
         print(f"Verilator: u_rst.QN rises at release edge {rise_edge} (t={rise_time} ns) with {mismatches} "
               f"mismatches with the Liberty function: it matches the Liberty function, so the case does not "
               f"show the fault it claims")
-    release, mismatches, rise_edge, rise_time = read(poppy_log, "Poppy")
+    release, mismatches, rise_edge, rise_time = read(simulator_log, "netlist simulator")
     t, rst_qn, liberty = release.group(2), release.group(8), release.group(9)
     if rise_edge == 2 and mismatches == 0:
-        print(f"Poppy: u_rst holds its QN at release edge 1 (t={t} ns, QN {rst_qn}) and rst_qn rises at release "
+        print(f"netlist simulator: u_rst holds its QN at release edge 1 (t={t} ns, QN {rst_qn}) and rst_qn rises at release "
               f"edge 2 (t={rise_time} ns), as the Liberty function gives; 0 mismatches")
     else:
         ok = False
-        print(f"Poppy: rst_qn rises at release edge {rise_edge} (t={rise_time} ns) with {mismatches} mismatches "
+        print(f"netlist simulator: rst_qn rises at release edge {rise_edge} (t={rise_time} ns) with {mismatches} mismatches "
               f"with the Liberty function: the control does not behave as the Liberty function gives")
     if ok:
         print("cell-model-case: shown: with the same kit model and netlist, Verilator lets a DFFHQNx1 take the "
-              "next state of the flop before it on the same clock edge, and Poppy does not")
+              "next state of the flop before it on the same clock edge, and the netlist simulator does not")
     else:
         print("cell-model-case: FAIL: the result does not show the fault")
     sys.exit(0 if ok else 1)
