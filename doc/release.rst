@@ -204,8 +204,8 @@ What is open
   without it.
 - At four instances the mutant that drops the reset term from the instance gate's enable
   survives, as in release 1.2, and the analysis of the mutant proofs (Open) still stands.
-- DRC window coverage of the 2.0 layouts covers 128 of 378 windows of
-  ``fuling_frm`` and 153 of 435 of ``fuling_frm_400g`` over two draws each, with no judged marker.
+- DRC window coverage of the 2.0 layouts covers 166 of 378 windows of
+  ``fuling_frm`` and 202 of 435 of ``fuling_frm_400g`` over three draws each, with no judged marker.
 
 The README lists the open items as they stand.
 

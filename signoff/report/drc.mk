@@ -11,9 +11,9 @@ DRC_WINDOW_LAYERS = 21/0 25/0 35/0 45/0
 # seeds are listed here once they have finished:
 #   signoff run signoff/BUILD.toml --only drc --seed SEED -j 3 --out build/drc/BUILD-seedSEED
 DRC_EARLIER_fuling_frm = 1=build/signoff-fuling_frm
-DRC_SEEDS_fuling_frm = 2
+DRC_SEEDS_fuling_frm = 2 3
 DRC_EARLIER_fuling_frm_400g = 1=build/signoff-fuling_frm_400g
-DRC_SEEDS_fuling_frm_400g = 2
+DRC_SEEDS_fuling_frm_400g = 2 3
 DRC_BUILDS ?= fuling_frm fuling_frm_400g
 
 drc_draws = $(DRC_EARLIER_$(1)) $(foreach seed,$(DRC_SEEDS_$(1)),$(seed)=build/drc/$(1)-seed$(seed))
