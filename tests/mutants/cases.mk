@@ -8,7 +8,8 @@
 CASES_DIR ?= build/mutant-cases
 CASES_CPUS ?= 0-3
 CASES_JOBS ?= 4
-CASES_RUN = python3 tests/mutants/cases.py --out $(CASES_DIR) --cpus $(CASES_CPUS) --jobs $(CASES_JOBS)
+CASES_RUN = python3 tests/mutants/cases.py --out $(CASES_DIR) --cpus $(CASES_CPUS) --jobs $(CASES_JOBS) \
+  --four-state-run tools/four_state_run.sh
 
 .PHONY: mutant-cases mutant-case-15 mutant-case-9 mutant-case-107
 

@@ -194,7 +194,7 @@ CASES = [
                       for index, state in gate_states()]},
         ],
         # Four states: every register unknown at power-up
-        "poppy": [
+        "four_state": [
             {"label": "four states, unknown power-up, first core reset of 3, 2 and 1 edges",
              "expect": "equal",
              "runs": [(f"x{edges}{'c' if changes else ''}",
@@ -297,14 +297,12 @@ def bench_case(case, build_name, number, work, args, settings):
     return clean_ok and caught
 
 
-def poppy_command(case, build_name, work, side, settings):
-    files = work / f"poppy-{side}.f"
+def four_state_command(case, build_name, work, side, settings, runner):
+    files = work / f"four-state-{side}.f"
     files.write_text("\n".join([str(work / side / path) for path in case["rtl"]]
                                + [str(path) for path in sorted((ROOT / "tests/unit/cells").glob("*.sv"))]
                                + [str(ROOT / path) for path in case["bench"]]) + "\n")
-    defines = [arg for d in case_defines(case, build_name, settings) for arg in ("-D", d)]
-    return ["poppy", "sim", "-f", str(files), "--top", case["top"], *defines, "--timescale", "1ns/1ps",
-            "-nospecify", "--seed", "1", "--threads", "1", "--build-threads", "1"]
+    return [str(ROOT / runner), str(files), case["top"], *case_defines(case, build_name, settings)]
 
 
 def compare_case(case, build_name, number, work, args, settings):
@@ -315,18 +313,25 @@ def compare_case(case, build_name, number, work, args, settings):
             print(f"mutant {number} ({build_name}): no {side} build (see {log.relative_to(ROOT)}) FAIL")
             return False
         commands[("verilator", side)] = [str(binary)]
-        commands[("poppy", side)] = poppy_command(case, build_name, work, side, settings)
+        if case.get("four_state"):
+            if not args.four_state_run:
+                raise SystemExit(f"{case['name']}: four-state runs need --four-state-run")
+            commands[("four_state", side)] = four_state_command(case, build_name, work, side, settings,
+                                                                args.four_state_run)
     runs_dir = work / f"runs-{build_name}"
     runs_dir.mkdir(exist_ok=True)
     jobs = []
-    for simulator, groups in (("verilator", case["groups"]), ("poppy", case.get("poppy", []))):
+    for simulator, groups in (("verilator", case["groups"]), ("four_state", case.get("four_state", []))):
         for group in groups:
             for label, plusargs in group["runs"]:
                 for side in ("clean", "mutant"):
                     trace = runs_dir / f"{label}-{side}.trace"
-                    cache = ["--cache", str(runs_dir / f"{label}-{side}.cache")] if simulator == "poppy" else []
+                    command = list(commands[(simulator, side)])
+                    if simulator == "four_state":
+                        command[3:3] = [str(runs_dir / f"{label}-{side}.cache")]
+                        command.append("--")
                     jobs.append((group["label"], label, side, trace,
-                                 commands[(simulator, side)] + cache + plusargs + [f"+trace={trace}"],
+                                 command + plusargs + [f"+trace={trace}"],
                                  runs_dir / f"{label}-{side}.log"))
     cpus = cpu_list(args.cpus)
     verdicts = {}
@@ -340,7 +345,7 @@ def compare_case(case, build_name, number, work, args, settings):
     caught_in = []
     control_seen = 0
     lines = []
-    for group in case["groups"] + case.get("poppy", []):
+    for group in case["groups"] + case.get("four_state", []):
         differ = []
         broken = []
         for label, _ in group["runs"]:
@@ -386,6 +391,7 @@ def main():
     parser.add_argument("--cpus", default="0-3")
     parser.add_argument("--build", action="append", choices=sorted(BUILD_DEFINES))
     parser.add_argument("--gray-delay", default=GRAY_DELAY)
+    parser.add_argument("--four-state-run", help="script that runs a case bench in four states")
     parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
     settings = {"gray_delay": args.gray_delay}
