@@ -108,3 +108,13 @@ export SETUP_TARGET ?= 12
 export HOLD_GUARD ?= 16
 export SLVT_SHARE_LIMIT ?= 8
 export CLOSURE_ROUNDS ?= 6
+# Between the two, a path that no swap brings to HOLD_CELL_TARGET ps gets one
+# of HOLD_CELLS (the fastest first) at its register, where setup keeps
+# HOLD_CELL_SETUP_FLOOR ps. The target is sign-off's 10 ps at FF plus the
+# 1 ps by which sign-off read the configuration response bits worse than the
+# flow at 800 ps, and 1 ps more. On those bits sign-off read setup 5 to 8 ps
+# better than the flow, so the floor is lower than SETUP_TARGET. An SLVT
+# buffer costs the least setup for its hold, about 16 ps at SS for 9 ps at FF.
+export HOLD_CELL_TARGET ?= 12
+export HOLD_CELL_SETUP_FLOOR ?= 0
+export HOLD_CELLS ?= BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R
