@@ -44,6 +44,8 @@ run  instances  RTL      stage         WNS (ps)             TNS             hold
 30   3          ef6a4ec  sign-off      +28.4                0               +12.2               308 edges, free           0          12,095
 30   4          ef6a4ec  sign-off      +127.9               0               +7.1                73 edges, free            0          14,414
 30   4          ef6a4ec  sign-off (3)  +17.4                0               +7.1                as above                  as above   as above
+31   4          ef6a4ec  sign-off      +120.0               0               +10.6               73 edges, free            0          14,415
+31   4          ef6a4ec  sign-off (3)  +9.5                 0               +10.6               as above                  as above   as above
 ===  =========  =======  ============  ===================  ==============  ==================  ========================  =========  ===============
 
 (1) before the clock tree, on macro inputs only. (2) design area with the macros. (3) the same
@@ -73,3 +75,7 @@ sign-off's timing groups alone, with the configuration box, the closure step and
 margin of the configuration inputs. Run 30 is the pair of 2.0 layouts after the last change to
 the placement boxes, and its figures are those of the whole sign-off runs with ``--record`` at
 commits 8f33ef0 and 20f806f, which "Run 13: whole sign-off of the three 2.0 levels" gives.
+Run 31 is run 30's four-instance layout with the closure step's hold cells, in "Run 14: hold
+cells on the four-instance layout (run 31)". Its setup, hold, area and wire figures come from
+sign-off's slack, placement and routing checks with ``--record``, and the default build's
+layout is the one of run 30.

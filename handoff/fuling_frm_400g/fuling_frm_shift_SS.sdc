@@ -6,7 +6,7 @@
 #
 #   clock            early      late      mean    source            register
 #                                                  early      late
-#   shift_core    355.7531  422.2395  388.9960   83.5100   97.2347  u_interleaver.g_instance[0].u_gearbox.lower_word[42]$_DFF_P_/CLK
+#   shift_core    355.7531  422.2395  388.9961   83.5100   97.2347  u_interleaver.g_instance[0].u_gearbox.lower_word[42]$_DFF_P_/CLK
 #   shift_lane0   238.5701  278.9225  258.7433  157.0583  179.6195  u_receiver0.aligned_data[108]$_DFF_P_/CLK
 #   shift_lane1   315.9531  367.5491  341.7534  238.6759  270.7983  u_receiver1.in_data[99]$_DFF_P_/CLK
 #   shift_lane2   387.1516  445.5102  416.3308  307.3564  347.2000  u_receiver2.word_previous[76]$_DFFE_PP_/CLK
