@@ -415,8 +415,9 @@ Threshold voltages
 
 Synthesis maps to LVT and RVT, LVT first. SLVT cells are loaded into the
 layout from the start but are on the flow's don't-use list, so placement,
-sizing, buffering and the clock tree never pick them. Two steps can still swap
-a cell to SLVT, and both act only on a path that misses setup. The timing
+sizing, buffering and the clock tree never pick them. Two steps can still put
+an SLVT cell on a path that misses setup, or that misses hold where a hold
+cell must cost the least setup. The timing
 repair after the tree and after global routing swaps flavors on its failing
 paths, and its flavor swap does not read the don't-use list (19 SLVT cells in
 the first 800 ps layout). The other is the closure step on the routed
@@ -431,6 +432,18 @@ flavors share footprint and pins, so no cell moves and no wire changes. The
 targets sit above sign-off's 0 and the flow's 10 ps hold target, because
 sign-off's extraction has read these figures up to 7 ps worse than the flow's.
 The setup pass repeats on the paths that still fail, up to six rounds.
+
+Between the two passes the step puts a hold cell in front of every D pin that
+the slower flavors left under 12 ps of hold. A buffer gives 8 to 11 ps of hold
+at FF for 16 to 26 ps of setup at SS, and the SLVT BUFx2 costs the least setup
+for its hold, so it is tried first, then the LVT and RVT ones. A cell is kept
+only where setup at the pin stays at 0 ps or more in the flow's reading, and
+where even the SLVT buffer would take it under, the cells that serve that pin
+alone move one flavor faster first. These are the SLVT cells that a path needs
+for hold. On the four-instance layout they are 13 buffers, twelve of them on
+the configuration response bits from ``cfg_rsp_ready``, whose window at 800 ps
+is too narrow for a slower flavor. Only the new cells are placed, and only
+their nets are routed again.
 
 The limit is 32% SLVT, counted over the cells. The closure step stops
 swapping to SLVT at 8% (``SLVT_SHARE_LIMIT``), so the count cannot approach the
