@@ -373,7 +373,9 @@ figures of run 11.
      - None in the RTL. The gain of the retiming on these paths has to be
        read from the fast layout's SS setup with the hold cells in place, and
        the record should say where the repair put them.
-     - the fast grade's sign-off slack at SS and FF (not run here)
+     - the fast grade's sign-off slack at SS and FF, which passes on every
+       endpoint (run records, Run 13 and Run 14). The closure step's hold
+       cells stand at 12 ``cfg_rsp_data`` D pins (Run 14).
    * - T6
      - The retiming leaves ``cfg_req_data`` to ``request_word`` (32
        endpoints, -42.6 ps in run 11) and ``cfg_req_valid`` to
@@ -386,4 +388,6 @@ figures of run 11.
        ``request_word`` off the inferred clock gate, so that its clock
        arrives with the rest and it needs fewer hold cells. The fast layout
        must then show both paths positive at SS and FF.
-     - the fast grade's sign-off slack (not run here)
+     - the fast grade's sign-off slack, which passes at SS and FF on every
+       endpoint with ``request_word`` still gated (run records, Run 13 and
+       Run 14)
