@@ -273,6 +273,9 @@ signoff-run-fuling_frm_400g_fast:
 	$(MAKE) signoff-run BUILD=fuling_frm_400g LEVEL=fuling_frm_400g_fast OWN_CHECKS=
 
 OWN_CHECKS ?= check-trees check-gray check-slvt check-util check-floorplan check-scan-sim check-reset-x
+# make signoff runs the three levels side by side. With the command's default
+# number of jobs each, the three ran out of memory on a 47 GB machine.
+SIGNOFF_JOBS ?= 4
 signoff-run:
-	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(if $(OWN_CHECKS),$(MAKE) $(OWN_CHECKS))
