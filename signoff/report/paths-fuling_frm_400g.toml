@@ -82,7 +82,7 @@ next = "Nothing is needed at 40 ps. The long route covers the hold check, so no 
 
 [fec_outputs.setup]
 path = "u_interleaver.fec_data[360]$_DFF_P_ -> fec_data[360]"
-limit = "Clock to output of fec_data[360] (98 ps), then an INVx1 that drives 10.1 fF of route with 128 ps of slew (67 ps), and an HB1xp67 output buffer (76 ps), 241 ps of the 460 ps budget from a flop clocked 0.9 ps before the reference. This is the worst output of the block, and the configuration outputs follow at +190.3 ps."
+limit = "Clock to output of fec_data[360] (98 ps), then an INVx1 that drives 10.1 fF of route with 128 ps of slew (67 ps), and an HB1xp67 output buffer (76 ps), 241 ps of the 460 ps budget from a flop clocked 0.9 ps before the reference. This is the worst output of the block, and the configuration outputs follow at +190.1 ps."
 next = "Nothing is needed at 187 ps. A BUFx2 output buffer and a stronger inverter at the flop would take most of the 143 ps behind the flop."
 
 [fec_outputs.hold]
@@ -91,20 +91,17 @@ limit = "Clock to output of fec_data[9], an INVx1 and the HB1xp67 output buffer,
 next = "Nothing is needed. Clock to output alone clears a zero minimum budget."
 
 [cfg_inputs.setup]
-path = "cfg_rsp_ready -> u_config.cfg_rsp_data[22]$_DFFE_PP_"
-limit = "The 500 ps budget counts from the reference register's late arrival (360.1 ps), and the capture clock comes 63 ps before the reference. cfg_rsp_ready then runs through its BUFx2 input buffer and an AND2 into the response select, an OR2x6 with 33 loads (27.2 fF, 43 ps) and its inverse from a CKINVDCx16 with 38 loads (20.7 fF, 23 ps), and an AO32 and a BUFx3 from hold repair lead into cfg_rsp_data[22], 170 ps in all. The AND2 and the OR2x6 are SLVT already. This is the block's worst setup path and the sign-off record's +127.9 ps. cfg_rsp_data[5] has the same slack, and the request word follows at +129.7 ps (request_word[24] from cfg_req_data[24])."
-next = "Nothing is needed at 128 ps. The layout is closed at 800 ps, and the 800 ps record run on it gives this path +17.4 ps, the least of the block."
-
+path = "cfg_rsp_ready -> u_config.cfg_rsp_data[11]$_DFFE_PP_"
+limit = "The 500 ps budget counts from the reference register's late arrival (360.1 ps), and the capture clock comes 56 ps before the reference. cfg_rsp_ready then runs through its BUFx2 input buffer and an AND2 into the response select, an OR2x6 with 33 loads (27.7 fF, 44 ps) and its inverse from a CKINVDCx16 with 38 loads (21.0 fF, 20 ps), and an AO32 and the closure step's SLVT hold cell (20 ps) lead into cfg_rsp_data[11], 180 ps in all."
+next = "Nothing is needed at 120 ps. The layout is closed at 800 ps, and the 800 ps level gives this path +9.5 ps, the least of the block."
 [cfg_inputs.hold]
-path = "cfg_rsp_ready -> u_config.cfg_rsp_data[8]$_DFFE_PP_"
-limit = "At FF the reference register is instance 0's gearbox flop window[1][18], behind the inferred gate clockgate$_36 (early arrival 185.9 ps). cfg_rsp_ready reaches cfg_rsp_data[8] through its BUFx2 input buffer, an INVx1, the OR2x6 of the response select with 23 loads (17.7 fF), an OA331 and an INVx1, 55 ps after that arrival, while the ungated response register's clock comes 35 ps after the reference. With 8 ps of uncertainty and a 5.0 ps hold time, 7.1 ps remain. This is the build's worst hold and the sign-off record's, and five response bits stand under 10 ps, from +7.1 ps (bit 8) to +9.98 ps (bit 30)."
-next = "Listed as open, under the flow's 10 ps target and over sign-off's 0. The same layout serves the 800 ps grade, where the repair could not take a hold margin on these inputs (Run 12, the 2.0 layouts and the configuration window). These five bits have +134.8 to +145.5 ps of setup at SS, so a hold cell on the D pin of each, behind the shared select, is the fix for the next layout."
-
+path = "cfg_rsp_ready -> u_config.cfg_rsp_data[25]$_DFFE_PP_"
+limit = "At FF the reference register is instance 0's gearbox flop window[1][18], behind the inferred gate clockgate$_36 (early arrival 185.9 ps). cfg_rsp_ready reaches cfg_rsp_data[25] through its BUFx2 input buffer, an INVx1, the OR2x6 of the response select with 23 loads (17.9 fF), an OAI22 and an AO32, 57 ps after that arrival, while the ungated response register's clock comes 30 ps after the reference. With 8 ps of uncertainty and a 7.8 ps hold time, 11.4 ps remain. This bit has no hold cell. The twelve response bits that the closure step gave one hold with more than this."
+next = "Nothing is needed at 11.4 ps, over the flow's 10 ps target. The period does not enter the hold check, so the 800 ps level reads the same."
 [cfg_outputs.setup]
-path = "u_config.cfg_rsp_data[4]$_DFFE_PP_ -> cfg_rsp_data[4]"
-limit = "Clock to output of cfg_rsp_data[4] (123 ps), an INVx2 and an HB1xp67 output buffer that drives the pin with 80 ps of slew (55 ps), 196 ps against the 500 ps budget from a flop clocked 0.2 ps before the reference. Response bits 6 and 11 follow at +190.4 and +190.5 ps."
-next = "Nothing is needed at 190 ps. A BUFx2 in place of the HB1xp67 output buffer would take part of its 55 ps."
-
+path = "u_config.cfg_rsp_data[6]$_DFFE_PP_ -> cfg_rsp_data[6]"
+limit = "Clock to output of cfg_rsp_data[6] (126 ps), an INVx2 and an HB1xp67 output buffer that drives the pin with 80 ps of slew (54 ps), 196 ps against the 500 ps budget from a flop clocked 0.1 ps before the reference. The response bits differ by a fraction of a picosecond here."
+next = "Nothing is needed at 190 ps. A BUFx2 in place of the HB1xp67 output buffer would take part of its 54 ps."
 [cfg_outputs.hold]
 path = "u_config.cfg_rsp_valid$_DFF_P_ -> cfg_rsp_valid"
 limit = "Clock to output of cfg_rsp_valid, a NOR2 and the BUFx3 output buffer, 65 ps after a flop clock 2.9 ps before the reference's early arrival, against a zero minimum budget."
@@ -116,6 +113,6 @@ limit = "The lane 2 input of the functional group again, timed on shift_lane2 wi
 next = "Nothing is needed at a 10 ns shift period."
 
 [shift.hold]
-path = "cfg_rsp_ready -> u_config.cfg_rsp_data[8]$_DFFE_PP_"
-limit = "The same response bit as the functional hold path, timed on shift_core. Here the reference register and the response register share scan_clk's input buffer and the core clock mux, and with that shared part credited 9.8 ps remain."
-next = "As for the configuration inputs in functional mode."
+path = "u_interleaver.g_instance[2].u_buffer.read_data[129]$_DFF_P_ -> u_interleaver.g_instance[2].u_gearbox.window[3][249]$_DFFE_PP_"
+limit = "The same scan hop as the functional hold path of core_clk, timed on shift_core. scan_clk passes the core clock mux and both gates as core_clk does, so the capture clock comes 38 ps after the launch clock at FF, 14 ps once the shared part of the tree is credited, and 10.6 ps remain. The configuration response bits, the worst shift hold paths of run 30, now hold with more than this behind their hold cells."
+next = "As for core_clk's hold path in functional mode."
