@@ -13,7 +13,7 @@ DRC_WINDOW_LAYERS = 21/0 25/0 35/0 45/0
 # finished:
 #   signoff run signoff/BUILD.toml --only drc --seed SEED -j 3 --out build/drc/BUILD-seedSEED
 DRC_EARLIER_fuling_frm = 1=build/signoff-fuling_frm
-DRC_SEEDS_fuling_frm = 2 3
+DRC_SEEDS_fuling_frm = 2 3 4
 DRC_EARLIER_fuling_frm_400g =
 DRC_SEEDS_fuling_frm_400g = 1 2 3
 DRC_BUILDS ?= fuling_frm fuling_frm_400g
