@@ -16,12 +16,16 @@ added in metal, are now in the RTL, and both builds are laid out again from it. 
 pin order and the pin places are those of releases 1.1 and 1.2 (Pins), and the clock gating of
 release 1.1 stays (Clock gates).
 
-The 2.0 layouts, run 30 of each build, are signed off at three levels: ``fuling_frm``,
-``fuling_frm_400g`` at 914 ps and ``fuling_frm_400g_fast`` at 800 ps. The figures come from
-whole sign-off runs with ``--record`` on main at commit 8f33ef0, called the record runs of run
-30 below, and from the project's own checks on the same layouts. All three record runs ended in
-SIGNOFF PASS, each with 29 checks passed. No release run from a clean clone has been made for
-2.0 yet.
+The 2.0 layouts, run 30 of the default build and run 31 of the four-instance build, are signed
+off at three levels: ``fuling_frm``, ``fuling_frm_400g`` at 914 ps and ``fuling_frm_400g_fast``
+at 800 ps. The release run of 2.0 (``make signoff SIGNOFF_FLAGS=--release`` from a clean clone
+at commit f2353dc) ended in SIGNOFF PASS on all three with the release bars. Run 31 is run 30 of
+the four-instance build with 13 hold cells in front of data pins (run records, "Run 14: hold
+cells on the four-instance layout (run 31)"). Many figures below come from the whole sign-off
+runs with ``--record`` on run 30 (commits 8f33ef0 and 20f806f), called the record runs of run 30
+below. The release run's clock check on run 31 gave every arrival, skew and port offset of
+those runs again, to 0.1 fs, and its power check the same power, so these figures hold for the
+released layouts.
 
 ==========================  ===============================  ===============================
                             ``fuling_frm`` (default)         ``fuling_frm_400g``
@@ -35,9 +39,7 @@ die (um)                    260.28 x 130.14                  286.74 x 143.37
 cells after synthesis       53,325                           63,525
 inferred clock gates        466, on 9,877 flops              611, on 13,004 flops
 spare clusters              42, all unused                   46, all unused
-layout                      run 30                           run 30
-whole sign-off runs         ``build/signoff-fuling_frm``     ``build/signoff-fuling_frm_400g``,
-                                                             ``build/signoff-fuling_frm_400g_fast``
+layout                      run 30                           run 31
 ==========================  ===============================  ===============================
 
 Runs 14 to 22 are recorded in "Clock gating", runs 23 to 29 in "Spare cells and the metal
@@ -141,10 +143,8 @@ At FF the means are 71.1, 69.7, 74.5 and 74.1 ps in the default build and 71.5, 
 about 40 ps deeper than the others, because lane 3's reset handshake registers had been placed
 in lane 1's channel. A placement region keeps them beside lane 3. On the default build the
 worst lane input path has +324.1 ps of setup slack at SS and +36.0 ps of hold slack at FF, and
-on the 400G build +326.3 ps and +36.9 ps. All four come from the record runs of run 30. Those
-of the 400G build are also in its worst-path excerpts (``make paths``). The default build's
-excerpts have not been made again for 2.0, so its two slacks were read from the record run's
-own timing reports.
+on the 400G build +326.3 ps and +36.9 ps. All four are in the worst-path excerpts of the
+release run (``make paths``), and the record runs of run 30 gave the same.
 
 Scan clock
 ----------
@@ -381,7 +381,7 @@ total                                             466 (9,877)         611 (13,00
 ================================================  ==================  ===================
 
 The counts are those of the synthesized 2.0 netlists that run 30 was laid out from, and the
-final layouts of run 30 have the same gates, each on as many flops. Each gate is counted with
+final layouts of run 30 and run 31 have the same gates, each on as many flops. Each gate is counted with
 the unit of its first flop. The counts equal those of the release 1.1 netlists, whose gates are
 listed one by one in Clock gate enable share of fuling_frm and of fuling_frm_400g.
 
@@ -389,7 +389,7 @@ Every gate is placed beside its bank. The distance from a gate to the middle of 
 1.4 um (default) and 1.5 um (400G) at the median, and 90% of the gates lie within 2.7 um and
 2.4 um. A few lie farther away. The farthest in both builds is a gate of the deskew unit on
 10 flops, 42.6 um (default) and 26.1 um (400G) from their middle (``make gate-placement`` on
-the final database of run 30 of each build).
+the final database of run 30 of each build, whose cells run 31 left in place).
 
 The integration must take four things into account:
 
@@ -418,11 +418,11 @@ Every flop but the 18 of the reset synchronizers is a scan flop. Each lane has o
 own clock, and the core has the rest. No chain crosses a clock domain, so there are no lockup
 latches. The chain lengths were counted by the chain check (``make check-floorplan``) and
 confirmed by the scan shift simulation, which shifted a pattern through every chain of the
-final netlist of each build on run 30 (``make check-scan-sim``). Every chain of both builds
-shifted correctly.
+final netlist of each build in the release run, on run 30 and run 31 (``make
+check-scan-sim``). Every chain of both builds shifted correctly.
 
 ==================  ==================================  ==================================
-                    ``fuling_frm`` (run 30)             ``fuling_frm_400g`` (run 30)
+                    ``fuling_frm`` (run 30)             ``fuling_frm_400g`` (run 31)
 ==================  ==================================  ==================================
 lane chains 0 to 3  724 flops each, one per lane clock  724 flops each, one per lane clock
 core chains         12 (chains 4 to 15) of              14 (chains 4 to 17) of

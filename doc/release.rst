@@ -18,16 +18,16 @@ free for the next one.
 sign-off level            build                instances  core_clk  die (um)         layout
 ========================  ===================  =========  ========  ===============  ======
 ``fuling_frm``            ``fuling_frm``       3          914 ps    260.28 x 130.14  run 30
-``fuling_frm_400g``       ``fuling_frm_400g``  4          914 ps    286.74 x 143.37  run 30
-``fuling_frm_400g_fast``  ``fuling_frm_400g``  4          800 ps    286.74 x 143.37  run 30
+``fuling_frm_400g``       ``fuling_frm_400g``  4          914 ps    286.74 x 143.37  run 31
+``fuling_frm_400g_fast``  ``fuling_frm_400g``  4          800 ps    286.74 x 143.37  run 31
 ========================  ===================  =========  ========  ===============  ======
 
 The default build is closed at 914 ps. The four-instance layout is closed against the 800 ps
-constraints, synthesis included, and is signed off at both grades. The figures of this release
-come from whole sign-off runs of the three levels with ``--record`` in the working build folder
-(run 13, commits 8f33ef0 and 20f806f), which all ended in SIGNOFF PASS, and from the project's own checks on the same
-layouts. They are not release runs, and the run from a clean clone with an empty build folder
-and the release bars has not been made for 2.0.
+constraints, synthesis included, and is signed off at both grades. The release run, ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean clone at commit f2353dc with an empty build
+folder, rebuilt both layouts and ended in SIGNOFF PASS on all three levels with the release
+bars (run records, "Run 15: release run of 2.0"). The figures of this release come from that
+run and from the project's own checks on the same layouts, which passed after it.
 
 Release 1.2 builds from the commits of its release runs, ``fuling_frm`` at b894e22 (``make
 signoff-fuling_frm``) and ``fuling_frm_400g`` at 1fea2c7 (``make -j2 signoff-build
@@ -116,6 +116,12 @@ Changes to the layout
   SLVT capped at 8% of the cells (Fuling-FRM plan, Threshold voltages). SLVT is loaded into the
   layout but stays on the don't-use list, although the flow's own timing repair still swaps a
   few cells to SLVT.
+- Between those two passes the closure step puts an SLVT BUFx2 in front of each D pin that
+  the swaps leave under 12 ps of hold, where setup keeps 0 ps in the flow's reading, and routes
+  only their nets again. On the four-instance layout 13 such cells took the 800 ps response
+  bits from +7.1 to at least +11.4 ps of hold at FF, for 7.9 ps of the worst setup (run 31,
+  run records "Run 14: hold cells on the four-instance layout (run 31)"). The default layout
+  has no such endpoint and is unchanged.
 
 Changes to sign-off and the checks
 ----------------------------------
@@ -130,7 +136,7 @@ voltage flavors, and the metal revision's picture is gone.
 Against release 1.2
 -------------------
 
-Each 2.0 figure comes from the level's record run ([S]), the clock table of the hand-off
+Each 2.0 figure comes from the level's release run ([S]), the clock table of the hand-off
 ([H]), Power by unit of the level ([P]) or the shift power table ([A]). The 1.2 figures are
 those of the metal revisions' release runs. For the fast level they come from our own session
 on the 1.2 layout at 800 ps (run records, "Run 11").
@@ -158,10 +164,10 @@ die area [S]                             33,872.8 um2      33,872.8 um2
 ``fuling_frm_400g``:
 
 =======================================  ================  ==========================
-figure                                   1.2 (run 29 ECO)  2.0 (run 30)
+figure                                   1.2 (run 29 ECO)  2.0 (run 31)
 =======================================  ================  ==========================
-core_clk setup, SS [S]                   +47.6 ps          +127.9 ps
-hold, FF [S]                             +11.7 ps (e)      +7.1 ps
+core_clk setup, SS [S]                   +47.6 ps          +120.0 ps
+hold, FF [S]                             +11.7 ps (e)      +10.6 ps
 power on the workload, TT (e) [S]        120.92 mW         121.05 mW
 power outside the macros [P]             41.88 mW          42.04 mW (+0.4%)
 power in shift, TT (e) [A]               17.7 mW (1.1,     16.60 mW
@@ -170,22 +176,22 @@ static IR drop, VDD / VSS (e) [S]        2.21% / 1.98%     2.34% / 2.12%
 core_clk insertion, SS [H]               318.7-340.8 ps    319.8-346.4 ps
 rxclk3 insertion, SS [H]                 126.3-129.1 ps    120.6-124.9 ps
 worst Gray bus skew, SS [H]              29.0 ps           32.8 ps
-SLVT share of cells                      0.0%              0.04% (34 cells)
+SLVT share of cells                      0.0%              0.07% (58 cells)
 cells after synthesis [S]                63,378 (patched)  63,525
-cell area, final layout [S]              14,419.5 um2      14,413.9 um2
+cell area, final layout [S]              14,419.5 um2      14,414.9 um2
 die area [S]                             41,109.9 um2      41,109.9 um2
 =======================================  ================  ==========================
 
 ``fuling_frm_400g_fast``, the same layout at 800 ps:
 
 =======================================  ==================  ==========================
-figure                                   1.2, "Run 11"       2.0 (run 30)
+figure                                   1.2, "Run 11"       2.0 (run 31)
 =======================================  ==================  ==========================
-core_clk setup, SS                       -61.6 ps, 69        +17.4 ps
+core_clk setup, SS                       -61.6 ps, 69        +9.5 ps
                                          endpoints failing
-hold, FF                                 not timed           +7.1 ps
+hold, FF                                 not timed           +10.6 ps
 power on the workload, TT (e) [S]        --                  130.59 mW
-power outside the macros [P]             --                  46.52 mW, 0.04% SLVT
+power outside the macros [P]             --                  46.52 mW, 0.07% SLVT
 static IR drop, VDD / VSS (e) [S]        --                  2.75% / 2.51%
 =======================================  ==================  ==========================
 
@@ -195,17 +201,10 @@ release 1.1's hand estimates, the only ones made before 2.0.
 What is open
 ------------
 
-- The record runs end in SIGNOFF PASS on all three levels, but they are not release runs.
-- At 800 ps the configuration inputs hold at FF with +4.7 ps on ten ``cfg_rsp_data`` bits from
-  ``cfg_rsp_ready`` in the timing groups of "Run 12", and with +7.1 ps (func) and +9.8 ps (shift) in the record
-  runs. That
-  passes sign-off and is under the flow's 10 ps target. With a 5 ps hold margin on these
-  inputs the layout left ``response_last`` at -10.6 ps, so the four-instance build is laid out
-  without it.
 - At four instances the mutant that drops the reset term from the instance gate's enable
   survives, as in release 1.2, and the analysis of the mutant proofs (Open) still stands.
-- DRC window coverage of the 2.0 layouts covers 166 of 378 windows of
-  ``fuling_frm`` and 202 of 435 of ``fuling_frm_400g`` over three draws each, with no judged marker.
+- DRC window coverage of the release layouts covers 198 of 378 windows of ``fuling_frm`` over
+  four draws and 197 of 435 of ``fuling_frm_400g`` over three, with no judged marker.
 
 The README lists the open items as they stand.
 

@@ -78,4 +78,5 @@ commits 8f33ef0 and 20f806f, which "Run 13: whole sign-off of the three 2.0 leve
 Run 31 is run 30's four-instance layout with the closure step's hold cells, in "Run 14: hold
 cells on the four-instance layout (run 31)". Its setup, hold, area and wire figures come from
 sign-off's slack, placement and routing checks with ``--record``, and the default build's
-layout is the one of run 30.
+layout is the one of run 30. The release run of 2.0, in "Run 15: release run of 2.0", rebuilt
+run 30 of the default build and run 31 from a clean clone and gave the same figures.
