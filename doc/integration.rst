@@ -80,7 +80,7 @@ analyses). The clock pins are those of every flop, behind a clock gate or not, a
 SRAM macros. The gates' own clock pins are not counted. The nominal arrivals at SS are these:
 
 ==========================  ===============================  ===============================
-core_clk tree, nominal, SS  ``fuling_frm`` (run 30)          ``fuling_frm_400g`` (run 30)
+core_clk tree, nominal, SS  ``fuling_frm`` (run 30)          ``fuling_frm_400g`` (run 31)
 ==========================  ===============================  ===============================
 on sign-off's parasitics    311.2 to 340.6 ps, mean 326.9,   319.8 to 346.4 ps, mean 333.2,
                             skew 29.4 ps                     skew 26.6 ps
@@ -90,8 +90,8 @@ clock pins                  16,215                           20,422
 
 The figures on the flow's parasitics are the tree check of each layout (``make check-trees``).
 Those on sign-off's parasitics are the clock table of the hand-off, which ``make clock-table``
-makes with the same tree check on the SS parasitics of the record runs of ``fuling_frm`` and
-``fuling_frm_400g`` on run 30. The standalone constraints of the hand-off are written on the
+makes with the same tree check on the SS parasitics of the release run of ``fuling_frm`` and
+``fuling_frm_400g``. The standalone constraints of the hand-off are written on the
 flow's parasitics, so their arrivals differ by a few ps from sign-off's (323.3 ps against
 326.9 ps for the default build at SS). The Hand-off document, section "Standalone
 constraints", gives the reason and the size of the difference.
