@@ -263,8 +263,10 @@ modulation  ceiling                    floor
 ==========  =========================  =======================
 
 400G is available in ``fuling_frm_400g`` only. A request above the ceiling is still answered
-after 7 cycles, but with undefined data, and it sets STICKY[0]. The streams then stay
-undefined until the next datapath restart or core reset. Falling below the floor corrupts
+after 7 cycles, and a short excess is covered by the pad in the frame buffers, so its data
+is correct. A longer run of such requests drains the frame buffers, and the first answer
+that finds too few bits in an instance's window sets STICKY[0]. From that answer on the data
+is undefined until the next datapath restart or core reset. Falling below the floor corrupts
 nothing at once, but the lane buffers will slip and the block realigns, which loses payload.
 
 Around a change of modulation the encoder keeps to the stricter ceiling of the two
@@ -285,7 +287,7 @@ word carries the opcode (read or write), a 6-bit tag and the byte address, and a
 second word with the data. Every request gets exactly two response words, the first echoing
 opcode, tag and address with a status, the second holding the read data or the register's
 new value. The block handles one request at a time and its response delay is not fixed, so
-the master must wait for both response words before it sends the next request. The formats
+the block takes the next request only after both response words have moved. The formats
 and the register map are in the interface specification, sections Configuration stream and
 Registers.
 

@@ -291,10 +291,12 @@ State     Behaviour
 ========= ====================================================================
 HUNT      The FAS is compared at all 16 byte offsets of the stream shifted by
           b. After 1,024 valid words with no match, b steps to (b + 1) mod 8.
+          The count starts at 0 on entering HUNT and after each step.
           A match moves to PRESYNC with its offset o (the lowest, if several
           offsets match).
 PRESYNC   If the FAS is found again exactly 956 valid words later at the same
-          offset, the lane is LOCKED, otherwise it returns to HUNT.
+          offset, the lane is LOCKED, otherwise it returns to HUNT, which
+          searches from the next word.
 LOCKED    The FAS is checked every 956 valid words at the locked offset. Three
           misses in a row are a marker loss, which is counted, stops the
           writes and returns to HUNT.
@@ -489,8 +491,8 @@ marker symbol 0x078, and the second answer carries 0x00F as symbols 0 to 3 and
 0x200, 0x240, 0x280 and 0x2C0 as symbols 4 to 7.
 
 In every cycle in which ``fec_valid`` is 0, ``fec_data`` is 0, except for the
-answer cut off by a core reset at edge A + 1 (see Resets), whose data may
-remain.
+answer cut off by a core reset at edge A + 1 (see Resets), whose data remains
+until edge A + 2.
 
 Latency
 -------
@@ -514,9 +516,10 @@ Modulation Ceiling                          Floor
 
 The ceiling holds an instance to 120 bits a cycle on average (120 x 1,
 160 x 3/4 or 240 x 1/2), below the 128 bits a cycle that its frame buffer can
-read. A request above the ceiling is still answered after 7 cycles, but its
-data is undefined and the sticky underrun flag is set. The instance streams
-then stay undefined until the next datapath restart or core reset.
+read. A request above the ceiling is still answered after 7 cycles. Such
+requests drain the frame buffers, and the first answer that finds too few bits
+in an instance's window sets the sticky underrun flag. From that answer on the
+data is undefined until the next datapath restart or core reset.
 
 The floor follows from the payload rate. At rxclk + 100 ppm a lane delivers
 822.3 MHz x 1.0001 / 1094 MHz = 0.7517 words per core cycle. With every slot of
@@ -545,7 +548,9 @@ We round each exact floor up to the next hundredth and add one more hundredth
 that falls into one window, so the lane buffers cannot creep towards a slip.
 Between floor and ceiling the instances absorb the difference with pad. The
 floor need not hold across a core reset or a datapath restart, because the core
-discards lane words until it has realigned.
+discards lane words until it has realigned. It holds again in every 1,000-cycle
+window that begins after the first data answer that follows the reset or
+restart.
 
 Configuration stream
 ====================
@@ -581,11 +586,11 @@ Word 0 bits Field
 [23:16]     status: 0 OK, 1 unknown address, 2 reserved opcode, 3 read-only
             register written
 [15:12]     0
-[11:0]      address of the request
+[11:0]      address of the request as sent, bits [1:0] included
 =========== ================================================================
 
 Word 1 is the read data for a read, the register's value after the write for a
-write, and 0 for any error. Only one request is handled at a time, so the next
+write (0 for RESTART and COUNTER_CLEAR), and 0 for any error. Only one request is handled at a time, so the next
 request's first word is accepted only after the second word of the previous
 response has been accepted. The master must not rely on a fixed response delay.
 
@@ -773,7 +778,9 @@ reorder, slot remover, distributor, assemblers, frame buffers, gearboxes and
 the read sides of the lane buffers as a core reset does, for 4 cycles, and
 loads the active modulation, slot map and lane map from the registers. The
 configuration registers, the counters, the sticky flags, the request pipeline
-and ``fec_valid`` are not reset.
+and ``fec_valid`` are not reset. STATUS[3:0] reads 0 while the lane buffers run
+the restart's reset handshake, for up to 12 cycles from edge W + 4, and the
+receivers keep their lock.
 
 Every request therefore keeps its 7-cycle answer across a restart. Let W be
 the edge at which the data word of the RESTART write is accepted. The datapath
@@ -852,5 +859,6 @@ as follows.
    * - ``fec_req`` during a restart
      - answered after 7 cycles with filler
    * - request above the ceiling
-     - answered after 7 cycles with undefined data, STICKY[0] set, and the
-       streams stay undefined until the next restart
+     - answered after 7 cycles. The first answer that finds too few bits in
+       an instance's window sets STICKY[0], and the data is undefined from
+       that answer until the next restart or core reset
