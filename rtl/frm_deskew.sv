@@ -39,7 +39,7 @@ module frm_deskew (
 );
 
   localparam int          READ_LATENCY  = 3;
-  localparam logic [47:0] FAS           = 48'h28_28_28_F6_F6_F6;
+  localparam logic [47:0] FAS           = 48'h14_14_14_6F_6F_6F;
   localparam logic [9:0]  LAST_POSITION = 10'd955;
   localparam logic [2:0]  PRIMED        = 3'd5;
 
@@ -57,6 +57,13 @@ module frm_deskew (
     HUNT,
     ALIGNED
   } mode_t;
+
+  // Overhead bytes arrive MSB first, so each sits bit-reversed in the lane word
+  function automatic logic [7:0] line_byte(input logic [7:0] word_byte);
+    for (int index = 0; index < 8; index++) begin
+      line_byte[index] = word_byte[7 - index];
+    end
+  endfunction
 
   function automatic logic [4:0] phase_of(input logic [7:0] mfas);
     logic [4:0] digit_sum;
@@ -135,10 +142,10 @@ module frm_deskew (
   assign arriving_marker = arriving & marker & seeking;
 
   always_comb begin
-    first_mfas = rd_data[3][55:48];
+    first_mfas = line_byte(rd_data[3][55:48]);
     for (int k = 2; k >= 0; k--) begin
       if (arriving_marker[k]) begin
-        first_mfas = rd_data[k][55:48];
+        first_mfas = line_byte(rd_data[k][55:48]);
       end
     end
   end
@@ -155,7 +162,7 @@ module frm_deskew (
       back <= arriving;
       for (int k = 0; k < 4; k++) begin
         if (target_valid) begin
-          back_target[k] <= arriving_marker[k] && !target_bump && (rd_data[k][55:48] == target_mfas);
+          back_target[k] <= arriving_marker[k] && !target_bump && (line_byte(rd_data[k][55:48]) == target_mfas);
         end else begin
           back_target[k] <= arriving_marker[k] && hunt_settled;
         end
@@ -166,9 +173,9 @@ module frm_deskew (
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       logic [7:0] distance;
-      distance = rd_data[k][55:48] - target_mfas;
+      distance = line_byte(rd_data[k][55:48]) - target_mfas;
       back_marker[k] <= marker[k];
-      back_mfas[k] <= rd_data[k][55:48];
+      back_mfas[k] <= line_byte(rd_data[k][55:48]);
       back_newer[k] <= target_valid && !target_bump && distance != 8'd0 && !distance[7];
     end
     back_first <= !target_valid;
@@ -345,7 +352,7 @@ module frm_deskew (
   always_comb begin
     markers_good = &marker;
     for (int k = 0; k < 4; k++) begin
-      if (rd_data[k][55:48] != frame_mfas) begin
+      if (line_byte(rd_data[k][55:48]) != frame_mfas) begin
         markers_good = 1'b0;
       end
     end

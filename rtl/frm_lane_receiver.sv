@@ -18,7 +18,9 @@ module frm_lane_receiver (
   output logic         marker_loss
 );
 
-  localparam logic [47:0] FAS = 48'h2828_28F6_F6F6;
+  // G.709 sends each byte MSB first and bit 0 of a lane word is the earliest bit, so the
+  // FAS bytes F6 F6 F6 28 28 28 sit bit-reversed in the word
+  localparam logic [47:0] FAS = 48'h1414_146F_6F6F;
   localparam logic [9:0] FRAME_LAST = 10'd955;
   localparam logic [9:0] HUNT_LAST = 10'd1023;
 

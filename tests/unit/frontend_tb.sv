@@ -8,7 +8,8 @@ module frontend_tb;
 
   localparam int          FRAME_WORDS = 956;
   localparam int          MAX_SKEW    = 48;
-  localparam logic [47:0] FAS         = 48'h28_28_28_F6_F6_F6;
+  // F6 F6 F6 28 28 28 in line order, each byte sent MSB first
+  localparam logic [47:0] FAS         = 48'h14_14_14_6F_6F_6F;
 
   // Run settings
   string       test = "basic";
@@ -49,7 +50,7 @@ module frontend_tb;
     logic [7:0] mfas;
     mfas = 8'(start_mfas + frame);
     if (position == 0) begin
-      return {32'd0, 32'(frame), 8'(lane), mfas, FAS};
+      return {32'd0, 32'(frame), 8'(lane), {<<{mfas}}, FAS};
     end
     return {40'h5EED00_0000, 8'(lane), 8'(frame * 7 + position), mfas, 32'(frame), 16'(position), 8'(lane), 8'h5A};
   endfunction

@@ -3,8 +3,9 @@
 // Lane receiver and lane buffer unit testbench
 module lane_receiver_tb;
 
-  localparam logic [47:0] FAS = 48'h2828_28F6_F6F6;
-  localparam logic [47:0] FAS_CORRUPT = 48'h2828_29F6_F6F6;
+  // F6 F6 F6 28 28 28 in line order, each byte sent MSB first
+  localparam logic [47:0] FAS = 48'h1414_146F_6F6F;
+  localparam logic [47:0] FAS_CORRUPT = 48'h1414_156F_6F6F;
   localparam longint FRAME_BLOCKS = 956;
 
   // Clocks
