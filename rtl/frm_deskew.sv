@@ -29,7 +29,6 @@ module frm_deskew (
   output logic              lockstep_issue,
   output logic              plan_load,
   output logic              plan_advance,
-  output logic [7:0]        plan_mfas,
   output logic [4:0]        plan_phase,
   input  logic              credit_ok,
   input  logic              plan_idle,
@@ -43,10 +42,8 @@ module frm_deskew (
   localparam logic [9:0]  LAST_POSITION = 10'd955;
   localparam logic [2:0]  PRIMED        = 3'd5;
 
-  // A marker seen within this many lane 0 words of the hunt start may belong to a frame
-  // whose markers on other lanes went by before the hunt (skew up to 48 words, plus the
-  // read latency). We then target the next multiframe instead.
-  localparam logic [6:0]  SETTLE_WORDS  = 7'd64;
+  // Block (3, 0) carries the OMFI in byte 15
+  localparam logic [9:0]  OMFI_POSITION = 10'd717;
 
   // Held lanes never wait longer than the skew for the others. If they do, the target is
   // wrong (a corrupt marker or multiframe number), and we start over before they slip.
@@ -65,15 +62,14 @@ module frm_deskew (
     end
   endfunction
 
-  function automatic logic [4:0] phase_of(input logic [7:0] mfas);
-    logic [4:0] digit_sum;
-    digit_sum = {1'b0, mfas[7:4]} + {1'b0, mfas[3:0]};
-    case (digit_sum)
-      5'd0, 5'd5, 5'd10, 5'd15, 5'd20, 5'd25, 5'd30: phase_of = 5'd0;
-      5'd1, 5'd6, 5'd11, 5'd16, 5'd21, 5'd26:        phase_of = 5'd12;
-      5'd2, 5'd7, 5'd12, 5'd17, 5'd22, 5'd27:        phase_of = 5'd4;
-      5'd3, 5'd8, 5'd13, 5'd18, 5'd23, 5'd28:        phase_of = 5'd16;
-      default:                                       phase_of = 5'd8;
+  // Slot phase of the frame after the one whose OMFI is given, (12 x (omfi + 1)) mod 20
+  function automatic logic [4:0] phase_after(input logic [4:0] omfi);
+    case (omfi)
+      5'd4, 5'd9, 5'd14, 5'd19, 5'd24, 5'd29:        phase_after = 5'd0;
+      5'd0, 5'd5, 5'd10, 5'd15, 5'd20, 5'd25, 5'd30: phase_after = 5'd12;
+      5'd1, 5'd6, 5'd11, 5'd16, 5'd21, 5'd26, 5'd31: phase_after = 5'd4;
+      5'd2, 5'd7, 5'd12, 5'd17, 5'd22, 5'd27:        phase_after = 5'd16;
+      default:                                       phase_after = 5'd8;
     endcase
   endfunction
 
@@ -87,6 +83,7 @@ module frm_deskew (
   logic [3:0]  arriving;
   logic [3:0]  arriving_marker;
   logic [7:0]  first_mfas;
+  logic [1:0]  first_lane;
   logic [3:0]  back;
   logic [3:0]  back_marker;
   logic [3:0][7:0] back_mfas;
@@ -107,8 +104,10 @@ module frm_deskew (
   logic        target_ready;
   logic        first_mismatch;
   logic        newer_marker;
-  logic [6:0]  hunt_words;
-  logic        hunt_settled;
+  logic [1:0]  omfi_lane;
+  logic [9:0]  omfi_count;
+  logic        omfi_valid;
+  logic [4:0]  omfi;
   logic [5:0]  hold_age;
   logic        reference_commit;
   logic        hunt_fault;
@@ -143,17 +142,20 @@ module frm_deskew (
 
   always_comb begin
     first_mfas = line_byte(rd_data[3][55:48]);
+    first_lane = 2'd3;
     for (int k = 2; k >= 0; k--) begin
       if (arriving_marker[k]) begin
         first_mfas = line_byte(rd_data[k][55:48]);
+        first_lane = 2'(k);
       end
     end
   end
 
   // We compare a word with the target as it arrives and decide on it in the next cycle,
-  // so that rewind and commit leave registers. The first marker of a hunt sets the target
-  // and is held only if the hunt has settled. Otherwise the target moves one multiframe
-  // on in the next cycle, and markers that arrive meanwhile are of the old frame.
+  // so that rewind and commit leave registers. The target is the multiframe after the
+  // first marker that the hunt reads. That frame cannot have gone by on any lane, so no
+  // marker before it needs a second look. The target moves one on in the cycle after the
+  // first marker, and markers that arrive meanwhile are of the first marker's frame.
   always_ff @(posedge clk) begin
     if (rst) begin
       back <= 4'd0;
@@ -161,11 +163,8 @@ module frm_deskew (
     end else begin
       back <= arriving;
       for (int k = 0; k < 4; k++) begin
-        if (target_valid) begin
-          back_target[k] <= arriving_marker[k] && !target_bump && (line_byte(rd_data[k][55:48]) == target_mfas);
-        end else begin
-          back_target[k] <= arriving_marker[k] && hunt_settled;
-        end
+        back_target[k] <= arriving_marker[k] && target_valid && !target_bump
+                       && (line_byte(rd_data[k][55:48]) == target_mfas);
       end
     end
   end
@@ -201,28 +200,45 @@ module frm_deskew (
     if (rst || mode != HUNT) begin
       target_valid <= 1'b0;
       target_bump <= 1'b0;
-      target_ready <= 1'b0;
       target_mfas <= 8'd0;
-      target_phase <= 5'd0;
-      hunt_words <= 7'd0;
-      hunt_settled <= 1'b0;
     end else begin
-      target_ready <= target_valid && !target_bump;
-      target_phase <= phase_of(target_mfas);
       if (!target_valid && (|arriving_marker)) begin
         target_valid <= 1'b1;
-        target_bump <= !hunt_settled;
+        target_bump <= 1'b1;
         target_mfas <= first_mfas;
       end
       if (target_bump) begin
         target_bump <= 1'b0;
         target_mfas <= target_mfas + 8'd1;
       end
-      if (!target_valid && rd_commit[0] && hunt_words != SETTLE_WORDS) begin
-        hunt_words <= hunt_words + 7'd1;
-      end
-      hunt_settled <= hunt_words == SETTLE_WORDS;
     end
+  end
+
+  // The lane of the first marker reads on through its frame and picks up the OMFI on the
+  // way, which gives the slot phase of the target long before any lane holds it.
+  always_ff @(posedge clk) begin
+    if (rst || mode != HUNT) begin
+      omfi_lane <= 2'd0;
+      omfi_count <= 10'd0;
+      omfi_valid <= 1'b0;
+      target_ready <= 1'b0;
+    end else begin
+      if (!target_valid && (|arriving_marker)) begin
+        omfi_lane <= first_lane;
+        omfi_count <= 10'd1;
+      end else if (target_valid && !omfi_valid && arriving[omfi_lane]) begin
+        omfi_count <= omfi_count + 10'd1;
+        omfi_valid <= omfi_count == OMFI_POSITION;
+      end
+      target_ready <= omfi_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!omfi_valid) begin
+      omfi <= 5'(line_byte(rd_data[omfi_lane][127:120]));
+    end
+    target_phase <= phase_after(omfi);
   end
 
   // Markers of the first cycle must agree, and no later marker may be newer than the target
@@ -285,7 +301,6 @@ module frm_deskew (
 
   assign plan_load = prime_step == 3'd1;
   assign plan_advance = (prime_step >= 3'd2) && (prime_step <= 3'd4);
-  assign plan_mfas = target_mfas;
   assign plan_phase = target_phase;
 
   assign start_align = (mode == HUNT) && (&held) && (prime_step == PRIMED) && !hunt_fault_seen;
@@ -319,9 +334,7 @@ module frm_deskew (
       if (position == LAST_POSITION) begin
         position <= 10'd0;
         frame_mfas <= frame_mfas + 8'd1;
-        if (frame_mfas == 8'hFF) begin
-          frame_phase <= 5'd0;
-        end else if (frame_phase >= 5'd8) begin
+        if (frame_phase >= 5'd8) begin
           frame_phase <= frame_phase - 5'd8;
         end else begin
           frame_phase <= frame_phase + 5'd12;

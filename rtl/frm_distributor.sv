@@ -18,7 +18,6 @@ module frm_distributor #(
   input  logic                                lockstep_issue,
   input  logic                                plan_load,
   input  logic                                plan_advance,
-  input  logic [7:0]                          plan_mfas,
   input  logic [4:0]                          plan_phase,
   output logic                                credit_ok,
   output logic                                plan_idle,
@@ -115,7 +114,6 @@ module frm_distributor #(
     .rst        (rst),
     .slot_map   (slot_map),
     .load       (plan_load),
-    .load_mfas  (plan_mfas),
     .load_phase (plan_phase),
     .advance    (window_advance),
     .kept       (walker_kept)

@@ -6,7 +6,6 @@ module frm_slot_walker (
   input  logic [79:0] slot_map,
 
   input  logic        load,
-  input  logic [7:0]  load_mfas,
   input  logic [4:0]  load_phase,
   input  logic        advance,
 
@@ -14,17 +13,12 @@ module frm_slot_walker (
 );
 
   localparam logic [7:0] LAST_COLUMN = 8'd238;
-  localparam logic [1:0] LAST_ROW    = 2'd3;
 
   logic [7:0]  column;
-  logic [1:0]  row;
   logic [19:0] slot;
-  logic [7:0]  mfas;
   logic        payload;
-  logic        frame_end;
 
   assign payload = column != 8'd0;
-  assign frame_end = (row == LAST_ROW) && (column == LAST_COLUMN);
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -32,33 +26,21 @@ module frm_slot_walker (
     end
   end
 
-  // The slot is kept one-hot. Its count carries on across frames, except that it starts
-  // again at zero after multiframe 255, where the phase sequence of the multiframe number
-  // restarts.
+  // The slot is kept one-hot, and its count carries on across frames
   always_ff @(posedge clk) begin
     if (rst) begin
       column <= 8'd0;
-      row <= 2'd0;
       slot <= 20'd1;
-      mfas <= 8'd0;
     end else if (load) begin
       column <= 8'd0;
-      row <= 2'd0;
       slot <= 20'd1 << load_phase;
-      mfas <= load_mfas;
     end else if (advance) begin
       if (column == LAST_COLUMN) begin
         column <= 8'd0;
-        row <= row + 2'd1;
       end else begin
         column <= column + 8'd1;
       end
-      if (frame_end) begin
-        mfas <= mfas + 8'd1;
-      end
-      if (frame_end && mfas == 8'hFF) begin
-        slot <= 20'd1;
-      end else if (payload) begin
+      if (payload) begin
         slot <= {slot[18:0], slot[19]};
       end
     end

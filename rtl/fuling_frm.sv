@@ -361,7 +361,6 @@ module fuling_frm #(
   logic              lockstep_issue;
   logic              plan_load;
   logic              plan_advance;
-  logic [7:0]        plan_mfas;
   logic [4:0]        plan_phase;
   logic              credit_ok;
   logic              plan_idle;
@@ -388,7 +387,6 @@ module fuling_frm #(
     .lockstep_issue     (lockstep_issue),
     .plan_load          (plan_load),
     .plan_advance       (plan_advance),
-    .plan_mfas          (plan_mfas),
     .plan_phase         (plan_phase),
     .credit_ok          (credit_ok),
     .plan_idle          (plan_idle),
@@ -435,7 +433,6 @@ module fuling_frm #(
     .lockstep_issue (lockstep_issue),
     .plan_load      (plan_load),
     .plan_advance   (plan_advance),
-    .plan_mfas      (plan_mfas),
     .plan_phase     (plan_phase),
     .credit_ok      (credit_ok),
     .plan_idle      (plan_idle),

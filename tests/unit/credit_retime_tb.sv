@@ -13,7 +13,6 @@ module credit_retime_tb;
   logic                                lockstep_issue;
   logic                                plan_load;
   logic                                plan_advance;
-  logic [7:0]                          plan_mfas = '0;
   logic [4:0]                          plan_phase = '0;
   logic                                credit_ok;
   logic                                plan_idle;
@@ -42,7 +41,6 @@ module credit_retime_tb;
     .lockstep_issue (lockstep_issue),
     .plan_load      (plan_load),
     .plan_advance   (plan_advance),
-    .plan_mfas      (plan_mfas),
     .plan_phase     (plan_phase),
     .credit_ok      (credit_ok),
     .plan_idle      (plan_idle),
@@ -98,7 +96,6 @@ module credit_retime_tb;
             deskew <= PRIME;
             prime_step <= 3'd1;
             squash <= 1'b0;
-            plan_mfas <= 8'($urandom);
             plan_phase <= 5'($urandom_range(19));
           end
         end

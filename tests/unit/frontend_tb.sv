@@ -20,6 +20,7 @@ module frontend_tb;
   int          skew [4] = '{0, 3, 7, 1};
   int          lock_wait [4] = '{100, 300, 200, 500};
   int          start_mfas = 252;
+  int          start_omfi = 3;
   int          corrupt_frame = -1;
   int          corrupt_lane = 1;
   int          restart_every = 0;
@@ -45,18 +46,28 @@ module frontend_tb;
   int          alignments = 0;
   logic [4:0]  phases_seen = '0;
 
-  // Test data: a frame block is tagged with its lane, frame and position
+  // Test data: a frame block is tagged with its lane, frame and position. The OMFI
+  // counts 0 to 19 on its own, out of step with the MFAS, and sits in block (3, 0).
+  function automatic logic [7:0] omfi_of(input int frame);
+    return 8'((start_omfi + frame) % 20);
+  endfunction
+
   function automatic logic [127:0] block(input int lane, input int frame, input int position);
     logic [7:0] mfas;
+    logic [127:0] value;
     mfas = 8'(start_mfas + frame);
     if (position == 0) begin
       return {32'd0, 32'(frame), 8'(lane), {<<{mfas}}, FAS};
     end
-    return {40'h5EED00_0000, 8'(lane), 8'(frame * 7 + position), mfas, 32'(frame), 16'(position), 8'(lane), 8'h5A};
+    value = {40'h5EED00_0000, 8'(lane), 8'(frame * 7 + position), mfas, 32'(frame), 16'(position), 8'(lane), 8'h5A};
+    if (position == 717) begin
+      value[127:120] = {<<{omfi_of(frame)}};
+    end
+    return value;
   endfunction
 
   function automatic int phase_of(input int frame);
-    return (12 * ((start_mfas + frame) % 256 % 5)) % 20;
+    return (12 * int'(omfi_of(frame))) % 20;
   endfunction
 
   // Logical lanes that keep their block at a frame position
@@ -231,7 +242,6 @@ module frontend_tb;
   logic              lockstep_issue;
   logic              plan_load;
   logic              plan_advance;
-  logic [7:0]        plan_mfas;
   logic [4:0]        plan_phase;
   logic              credit_ok;
   logic              plan_idle;
@@ -264,7 +274,6 @@ module frontend_tb;
     .lockstep_issue     (lockstep_issue),
     .plan_load          (plan_load),
     .plan_advance       (plan_advance),
-    .plan_mfas          (plan_mfas),
     .plan_phase         (plan_phase),
     .credit_ok          (credit_ok),
     .plan_idle          (plan_idle),
@@ -303,7 +312,6 @@ module frontend_tb;
     .lockstep_issue (lockstep_issue),
     .plan_load      (plan_load),
     .plan_advance   (plan_advance),
-    .plan_mfas      (plan_mfas),
     .plan_phase     (plan_phase),
     .credit_ok      (credit_ok),
     .plan_idle      (plan_idle),
@@ -363,12 +371,12 @@ module frontend_tb;
 
     if (plan_load) begin
       alignments++;
-      expect_frame = (int'(plan_mfas) - start_mfas) & 255;
+      expect_frame = (int'(u_deskew.target_mfas) - start_mfas) & 255;
       if (expect_frame < last_frame) begin
         expect_frame += 256;
       end
       expect_position = 0;
-      phases_seen[(start_mfas + expect_frame) % 256 % 5] = 1'b1;
+      phases_seen[int'(omfi_of(expect_frame)) % 5] = 1'b1;
       if (plan_phase != 5'(phase_of(expect_frame))) begin
         $display("BENCH ERROR cycle %0d: phase %0d for frame %0d", cycle, plan_phase, expect_frame);
         errors++;
@@ -468,7 +476,8 @@ module frontend_tb;
     for (int frame = first_frame; frame < last_frame; frame++) begin
       int wanted;
       wanted = units_in_frame(frame);
-      if (frame == corrupt_frame) begin
+      // The hunt after a failed frame start targets the frame after the next marker
+      if (frame == corrupt_frame || frame == corrupt_frame + 1) begin
         wanted = 0;
       end else if (restart_every == 0 && lane_reset_cycle < 0 && wanted != 0) begin
         full_frames++;
