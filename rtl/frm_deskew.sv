@@ -45,9 +45,16 @@ module frm_deskew (
   // Block (3, 0) carries the OMFI in byte 15
   localparam logic [9:0]  OMFI_POSITION = 10'd717;
 
-  // Held lanes never wait longer than the skew for the others. If they do, the target is
-  // wrong (a corrupt marker or multiframe number), and we start over before they slip.
-  localparam logic [5:0]  HOLD_LIMIT    = 6'd54;
+  // A held lane reads on from its marker without freeing anything, so its reads count the
+  // words it holds. The limit lets it wait for 48 words of skew, and a restart at the limit
+  // frees its first word before the writer fills the 64.
+  localparam logic [5:0]  HOLD_LIMIT    = 6'd53;
+
+  // DISCARD after a hold restart lasts at least this long. A hunt frees its words only a
+  // cycle after they return, so it starts with a gap of about five cycles in which nothing
+  // is freed, and a lane that comes full from a hold must first drain below that (about
+  // 0.25 words a cycle at the nominal clocks).
+  localparam logic [4:0]  DISCARD_CYCLES = 5'd31;
 
   typedef enum logic [1:0] {
     DISCARD,
@@ -94,7 +101,14 @@ module frm_deskew (
   logic [3:0]  marker_back;
   logic [3:0]  found;
   logic [3:0]  hunt_issue;
+  logic [3:0]  hold_issue;
   logic [3:0]  discard_issue;
+  logic        hunt_entry;
+  logic [4:0]  discard_count;
+  logic        seeking_cycle;
+  logic        entering;
+  logic        leaving;
+  logic        joining;
 
   logic [3:0]  held;
   logic        target_valid;
@@ -108,8 +122,8 @@ module frm_deskew (
   logic [9:0]  omfi_count;
   logic        omfi_valid;
   logic [4:0]  omfi;
-  logic [5:0]  hold_age;
-  logic        reference_commit;
+  logic [3:0][5:0] hold_words;
+  logic        hold_over;
   logic        hunt_fault;
   logic        hunt_fault_seen;
   logic [2:0]  prime_step;
@@ -128,8 +142,9 @@ module frm_deskew (
 
   assign lanes_ready = (&lane_locked) && !(|rd_hold);
 
-  // Returned words. Lockstep reads free their word at issue and are not looked at here,
-  // and a rewind drops the word that arrives with it, which was read past the marker.
+  // Returned words. Lockstep and discard reads free their word at issue and are not looked
+  // at here, nor are the reads of held lanes, and a rewind drops the word that arrives with
+  // it, which was read past the marker.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       marker[k] = rd_data[k][47:0] == FAS;
@@ -137,7 +152,7 @@ module frm_deskew (
   end
 
   assign seeking = (mode == HUNT) ? ~held : 4'd0;
-  assign arriving = (lock_valid[READ_LATENCY-1] ? 4'd0 : rd_data_valid) & ~found;
+  assign arriving = (seeking_cycle && !lock_valid[READ_LATENCY-1]) ? rd_data_valid & ~found & ~held : 4'd0;
   assign arriving_marker = arriving & marker & seeking;
 
   always_comb begin
@@ -183,17 +198,37 @@ module frm_deskew (
   assign marker_back = back & back_marker & seeking;
   assign found = back_target & seeking;
 
-  // A lockstep read frees its word as it issues. The writer sees the freed word only
-  // through the Gray crossing, several cycles after the macro read, and the earlier
+  // Hunt entry and exit. Every lane rewinds in the first and in the last cycle of a hunt,
+  // which drops the reads in flight, so discard reads may free their word at issue and
+  // no read is freed twice. A word that would have been freed in the last cycle is read
+  // again and dropped in DISCARD.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hunt_entry <= 1'b1;
+    end else begin
+      hunt_entry <= mode != HUNT;
+    end
+  end
+
+  assign entering = (mode == HUNT) && hunt_entry;
+  assign leaving = (mode == HUNT) && (!lanes_ready || error_seen || hunt_fault_seen || hold_over);
+  assign seeking_cycle = (mode == HUNT) && !entering && !leaving;
+
+  // When the last lanes find the target, the held lanes rewind with them to their markers
+  assign joining = (|found) && (&(held | found));
+
+  // A lockstep or discard read frees its word as it issues. The writer sees the freed word
+  // only through the Gray crossing, several cycles after the macro read, and the earlier
   // commit keeps a lane with 48 words of skew clear of a full buffer.
-  assign rd_rewind = found;
-  assign rd_commit = {4{lockstep_issue}} | (back & ~found);
+  assign rd_rewind = found | (held & {4{joining}}) | {4{entering || leaving}};
+  assign rd_commit = {4{lockstep_issue}} | discard_issue | (back & ~found & {4{!leaving}});
 
   // Read issue
   assign lockstep_issue = (mode == ALIGNED) && credit_ok && (&rd_nonempty);
   assign discard_issue = (mode == DISCARD) ? rd_nonempty : 4'd0;
-  assign hunt_issue = seeking & rd_nonempty & ~found;
-  assign rd_issue = {4{lockstep_issue}} | discard_issue | hunt_issue;
+  assign hunt_issue = seeking_cycle ? seeking & rd_nonempty & ~found : 4'd0;
+  assign hold_issue = (seeking_cycle && !joining && !(&held)) ? held & rd_nonempty : 4'd0;
+  assign rd_issue = {4{lockstep_issue}} | discard_issue | hunt_issue | hold_issue;
 
   // Hunt target
   always_ff @(posedge clk) begin
@@ -253,31 +288,34 @@ module frm_deskew (
 
   assign newer_marker = |(marker_back & back_newer);
 
-  // Hold age counts the words committed by the lowest lane still hunting
-  always_comb begin
-    logic [3:0] seek_commit;
-    seek_commit = rd_commit & seeking;
-    reference_commit = seek_commit[0]
-                    || (held[0] && seek_commit[1])
-                    || (held[0] && held[1] && seek_commit[2])
-                    || (held[0] && held[1] && held[2] && seek_commit[3]);
-  end
-
+  // Words held past each marker
   always_ff @(posedge clk) begin
     if (rst || mode != HUNT) begin
       held <= 4'd0;
-      hold_age <= 6'd0;
+      hold_words <= '0;
     end else begin
       held <= held | found;
-      if ((|held) && reference_commit) begin
-        hold_age <= hold_age + 6'd1;
+      for (int k = 0; k < 4; k++) begin
+        if (hold_issue[k]) begin
+          hold_words[k] <= hold_words[k] + 6'd1;
+        end
       end
     end
   end
 
-  // Lanes that disagree on the multiframe, or a hold past the skew, restart the hunt
-  assign hunt_fault = (mode == HUNT)
-                   && (first_mismatch || newer_marker || (!(&held) && hold_age == HOLD_LIMIT));
+  always_comb begin
+    hold_over = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (hold_words[k] == HOLD_LIMIT) begin
+        hold_over = 1'b1;
+      end
+    end
+  end
+
+  // Lanes that disagree on the multiframe restart the hunt, and so does a hold past the
+  // skew. The hold limit acts in the cycle it is reached, because every cycle there is
+  // another word in the held lane.
+  assign hunt_fault = (mode == HUNT) && (first_mismatch || newer_marker);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -309,12 +347,22 @@ module frm_deskew (
   always_ff @(posedge clk) begin
     if (rst) begin
       mode <= DISCARD;
-    end else if (!lanes_ready || error_seen || hunt_fault_seen) begin
+    end else if (!lanes_ready || error_seen || hunt_fault_seen || (mode == HUNT && hold_over)) begin
       mode <= DISCARD;
-    end else if (mode == DISCARD) begin
+    end else if (mode == DISCARD && discard_count == DISCARD_CYCLES) begin
       mode <= HUNT;
     end else if (start_align) begin
       mode <= ALIGNED;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      discard_count <= DISCARD_CYCLES;
+    end else if (mode == HUNT && hold_over) begin
+      discard_count <= 5'd0;
+    end else if (discard_count != DISCARD_CYCLES) begin
+      discard_count <= discard_count + 5'd1;
     end
   end
 

@@ -22,6 +22,7 @@ module frontend_tb;
   int          start_mfas = 252;
   int          start_omfi = 3;
   int          corrupt_frame = -1;
+  int          corrupt_again = -1;
   int          corrupt_lane = 1;
   int          restart_every = 0;
   int          lane_reset_cycle = -1;
@@ -135,6 +136,14 @@ module frontend_tb;
         corrupt_frame = 3;
         run_cycles = 9000;
       end
+      // Lane 0 misses the marker that the next hunt targets, so the others hold theirs
+      // until the hold limit starts the hunt again
+      "hold": begin
+        corrupt_lane = 0;
+        corrupt_frame = 3;
+        corrupt_again = 5;
+        run_cycles = 14000;
+      end
       "lane_reset": begin
         lane_reset_cycle = 4000;
         run_cycles = 11000;
@@ -175,9 +184,21 @@ module frontend_tb;
   logic [3:0]        rd_data_valid;
   logic [3:0]        rd_locked;
 
+  int peak_words [4] = '{0, 0, 0, 0};
+  int hold_peak = 0;
+
   for (genvar k = 0; k < 4; k++) begin : g_lane
     int produced = 0;
     int seen = 0;
+
+    // Words held in the writer's view
+    always @(posedge rxclk[k]) begin
+      int held_words;
+      held_words = int'(7'(u_buffer.wr_ptr - u_buffer.rd_ptr_lane));
+      if (!wr_hold[k] && held_words > peak_words[k]) begin
+        peak_words[k] = held_words;
+      end
+    end
 
     // Written at the falling edge, so full and hold are those that the next rising edge sees
     always @(negedge rxclk[k]) begin
@@ -186,7 +207,8 @@ module frontend_tb;
       index = produced + MAX_SKEW - skew[k];
       produced <= produced + 1;
       word = block(k, index / FRAME_WORDS, index % FRAME_WORDS);
-      if (index / FRAME_WORDS == corrupt_frame && index % FRAME_WORDS == 0 && k == corrupt_lane) begin
+      if ((index / FRAME_WORDS == corrupt_frame || index / FRAME_WORDS == corrupt_again)
+          && index % FRAME_WORDS == 0 && k == corrupt_lane) begin
         word[7:0] = 8'hF7;
       end
       wr_data[k] <= word;
@@ -369,6 +391,14 @@ module frontend_tb;
       unit_number = 0;
     end
 
+    if (u_deskew.start_align) begin
+      for (int k = 0; k < 4; k++) begin
+        if (int'(u_deskew.hold_words[k]) > hold_peak) begin
+          hold_peak = int'(u_deskew.hold_words[k]);
+        end
+      end
+    end
+
     if (plan_load) begin
       alignments++;
       expect_frame = (int'(u_deskew.target_mfas) - start_mfas) & 255;
@@ -477,7 +507,8 @@ module frontend_tb;
       int wanted;
       wanted = units_in_frame(frame);
       // The hunt after a failed frame start targets the frame after the next marker
-      if (frame == corrupt_frame || frame == corrupt_frame + 1) begin
+      if (frame == corrupt_frame || frame == corrupt_frame + 1
+          || (corrupt_again >= 0 && frame >= corrupt_again && frame <= corrupt_again + 1)) begin
         wanted = 0;
       end else if (restart_every == 0 && lane_reset_cycle < 0 && wanted != 0) begin
         full_frames++;
@@ -492,6 +523,8 @@ module frontend_tb;
     end
     $display("test %s: %0d alignments, %0d lockstep reads in %0d cycles, %0d credit stalls, %0d slips, %0d deskew errors, frames %0d to %0d",
              test, alignments, lockstep_reads, cycle, credit_stalls, slips, deskew_errors, first_frame, last_frame);
+    $display("FIGURE peak_lane_words %0d %0d %0d %0d", peak_words[0], peak_words[1], peak_words[2], peak_words[3]);
+    $display("FIGURE hold_words_at_alignment %0d", hold_peak);
     if (test == "line_rate") begin
       $display("FIGURE reads_per_aligned_cycle %0.4f", real'(lockstep_reads) / real'(aligned_cycles));
     end
@@ -507,7 +540,7 @@ module frontend_tb;
       $display("BENCH ERROR no realignment after the lane reset");
       errors++;
     end
-    if (test == "marker" && deskew_errors != 1) begin
+    if ((test == "marker" || test == "hold") && deskew_errors != 1) begin
       $display("BENCH ERROR %0d deskew errors, expected one", deskew_errors);
       errors++;
     end
