@@ -95,7 +95,7 @@ module frm_deskew (
   logic [3:0]  back_marker;
   logic [3:0][7:0] back_mfas;
   logic [3:0]  back_target;
-  logic [3:0]  back_newer;
+  logic [3:0]  back_stray;
   logic        back_first;
   logic [3:0]  seeking;
   logic [3:0]  marker_back;
@@ -114,10 +114,11 @@ module frm_deskew (
   logic        target_valid;
   logic        target_bump;
   logic [7:0]  target_mfas;
+  logic [7:0]  passed_mfas;
   logic [4:0]  target_phase;
   logic        target_ready;
   logic        first_mismatch;
-  logic        newer_marker;
+  logic        stray_marker;
   logic [1:0]  omfi_lane;
   logic [9:0]  omfi_count;
   logic        omfi_valid;
@@ -186,11 +187,10 @@ module frm_deskew (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      logic [7:0] distance;
-      distance = line_byte(rd_data[k][55:48]) - target_mfas;
       back_marker[k] <= marker[k];
       back_mfas[k] <= line_byte(rd_data[k][55:48]);
-      back_newer[k] <= target_valid && !target_bump && distance != 8'd0 && !distance[7];
+      back_stray[k] <= target_valid && (line_byte(rd_data[k][55:48]) != target_mfas)
+                    && (line_byte(rd_data[k][55:48]) != passed_mfas);
     end
     back_first <= !target_valid;
   end
@@ -236,11 +236,13 @@ module frm_deskew (
       target_valid <= 1'b0;
       target_bump <= 1'b0;
       target_mfas <= 8'd0;
+      passed_mfas <= 8'd0;
     end else begin
       if (!target_valid && (|arriving_marker)) begin
         target_valid <= 1'b1;
         target_bump <= 1'b1;
         target_mfas <= first_mfas;
+        passed_mfas <= first_mfas;
       end
       if (target_bump) begin
         target_bump <= 1'b0;
@@ -276,7 +278,9 @@ module frm_deskew (
     target_phase <= phase_after(omfi);
   end
 
-  // Markers of the first cycle must agree, and no later marker may be newer than the target
+  // Markers of the first cycle must agree, and every later marker must be of the target or
+  // of the frame before it. Any other means a wrong target (a bad first marker), which
+  // no lane might ever reach.
   always_comb begin
     first_mismatch = 1'b0;
     for (int k = 0; k < 4; k++) begin
@@ -286,7 +290,7 @@ module frm_deskew (
     end
   end
 
-  assign newer_marker = |(marker_back & back_newer);
+  assign stray_marker = |(marker_back & back_stray);
 
   // Words held past each marker
   always_ff @(posedge clk) begin
@@ -315,7 +319,7 @@ module frm_deskew (
   // Lanes that disagree on the multiframe restart the hunt, and so does a hold past the
   // skew. The hold limit acts in the cycle it is reached, because every cycle there is
   // another word in the held lane.
-  assign hunt_fault = (mode == HUNT) && (first_mismatch || newer_marker);
+  assign hunt_fault = (mode == HUNT) && (first_mismatch || stray_marker);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -26,6 +26,9 @@ module frontend_tb;
   int          corrupt_lane = 1;
   int          restart_every = 0;
   int          lane_reset_cycle = -1;
+  int          bad_first_mfas = -1;
+  int          relock_cycle = -1;
+  int          realign_cycle = -1;
   bit          assembler_like = 1'b0;
   bit          consumer_stalls = 1'b1;
 
@@ -148,6 +151,14 @@ module frontend_tb;
         lane_reset_cycle = 4000;
         run_cycles = 11000;
       end
+      // The marker that confirms lane 2's lock after its reset, the first that the hunt
+      // reads, carries a wrong MFAS
+      "bad_first": begin
+        skew = '{4, 16, 26, 0};
+        lane_reset_cycle = 4000;
+        bad_first_mfas = 48;
+        run_cycles = 11000;
+      end
       default: begin
         $display("BENCH FAIL unknown test %s", test);
         $finish;
@@ -219,6 +230,13 @@ module frontend_tb;
       end else begin
         seen <= seen + 1;
         if (wr_locked[k] || (seen >= lock_wait[k] && word[47:0] == FAS)) begin
+          if (!wr_locked[k] && k == 2 && lane_reset_cycle >= 0 && cycle > lane_reset_cycle) begin
+            relock_cycle = cycle;
+            if (bad_first_mfas >= 0) begin
+              word[55:48] = {<<{8'(bad_first_mfas)}};
+              wr_data[k] <= word;
+            end
+          end
           wr_locked[k] <= 1'b1;
           if (wr_full[k]) begin
             wr_locked[k] <= 1'b0;
@@ -399,7 +417,9 @@ module frontend_tb;
       end
     end
 
-    if (plan_load) begin
+    // A hunt may load the walker for a wrong target and restart, so the scoreboard starts
+    // when the lanes align
+    if (u_deskew.start_align) begin
       alignments++;
       expect_frame = (int'(u_deskew.target_mfas) - start_mfas) & 255;
       if (expect_frame < last_frame) begin
@@ -468,6 +488,9 @@ module frontend_tb;
     end
     if (aligned) begin
       aligned_cycles++;
+      if (relock_cycle >= 0 && realign_cycle < 0) begin
+        realign_cycle = cycle;
+      end
     end
     if (aligned && (&rd_nonempty) && !credit_ok) begin
       credit_stalls++;
@@ -536,7 +559,15 @@ module frontend_tb;
       $display("BENCH ERROR aligned only at multiframe phases %b", phases_seen);
       errors++;
     end
-    if (test == "lane_reset" && alignments < 2) begin
+    // One to two frames of 956 words after the lock, with the lane and crossing pipelines
+    if (relock_cycle >= 0) begin
+      $display("FIGURE realign_cycles %0d", realign_cycle - relock_cycle);
+      if (realign_cycle < 0 || realign_cycle - relock_cycle > (2 * FRAME_WORDS * rx_period[2]) / CORE_PERIOD + 100) begin
+        $display("BENCH ERROR aligned %0d cycles after the lock at cycle %0d", realign_cycle - relock_cycle, relock_cycle);
+        errors++;
+      end
+    end
+    if ((test == "lane_reset" || test == "bad_first") && alignments < 2) begin
       $display("BENCH ERROR no realignment after the lane reset");
       errors++;
     end
