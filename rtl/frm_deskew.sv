@@ -29,7 +29,6 @@ module frm_deskew (
   output logic              lockstep_issue,
   output logic              plan_load,
   output logic              plan_advance,
-  output logic [7:0]        plan_mfas,
   output logic [4:0]        plan_phase,
   input  logic              credit_ok,
   input  logic              plan_idle,
@@ -39,18 +38,23 @@ module frm_deskew (
 );
 
   localparam int          READ_LATENCY  = 3;
-  localparam logic [47:0] FAS           = 48'h28_28_28_F6_F6_F6;
+  localparam logic [47:0] FAS           = 48'h14_14_14_6F_6F_6F;
   localparam logic [9:0]  LAST_POSITION = 10'd955;
   localparam logic [2:0]  PRIMED        = 3'd5;
 
-  // A marker seen within this many lane 0 words of the hunt start may belong to a frame
-  // whose markers on other lanes went by before the hunt (skew up to 48 words, plus the
-  // read latency). We then target the next multiframe instead.
-  localparam logic [6:0]  SETTLE_WORDS  = 7'd64;
+  // Block (3, 0) carries the OMFI in byte 15
+  localparam logic [9:0]  OMFI_POSITION = 10'd717;
 
-  // Held lanes never wait longer than the skew for the others. If they do, the target is
-  // wrong (a corrupt marker or multiframe number), and we start over before they slip.
-  localparam logic [5:0]  HOLD_LIMIT    = 6'd54;
+  // A held lane reads on from its marker without freeing anything, so its reads count the
+  // words it holds. The limit lets it wait for 48 words of skew, and a restart at the limit
+  // frees its first word before the writer fills the 64.
+  localparam logic [5:0]  HOLD_LIMIT    = 6'd53;
+
+  // DISCARD after a hold restart lasts at least this long. A hunt frees its words only a
+  // cycle after they return, so it starts with a gap of about five cycles in which nothing
+  // is freed, and a lane that comes full from a hold must first drain below that (about
+  // 0.25 words a cycle at the nominal clocks).
+  localparam logic [4:0]  DISCARD_CYCLES = 5'd31;
 
   typedef enum logic [1:0] {
     DISCARD,
@@ -58,15 +62,21 @@ module frm_deskew (
     ALIGNED
   } mode_t;
 
-  function automatic logic [4:0] phase_of(input logic [7:0] mfas);
-    logic [4:0] digit_sum;
-    digit_sum = {1'b0, mfas[7:4]} + {1'b0, mfas[3:0]};
-    case (digit_sum)
-      5'd0, 5'd5, 5'd10, 5'd15, 5'd20, 5'd25, 5'd30: phase_of = 5'd0;
-      5'd1, 5'd6, 5'd11, 5'd16, 5'd21, 5'd26:        phase_of = 5'd12;
-      5'd2, 5'd7, 5'd12, 5'd17, 5'd22, 5'd27:        phase_of = 5'd4;
-      5'd3, 5'd8, 5'd13, 5'd18, 5'd23, 5'd28:        phase_of = 5'd16;
-      default:                                       phase_of = 5'd8;
+  // Overhead bytes arrive MSB first, so each sits bit-reversed in the lane word
+  function automatic logic [7:0] line_byte(input logic [7:0] word_byte);
+    for (int index = 0; index < 8; index++) begin
+      line_byte[index] = word_byte[7 - index];
+    end
+  endfunction
+
+  // Slot phase of the frame after the one whose OMFI is given, (12 x (omfi + 1)) mod 20
+  function automatic logic [4:0] phase_after(input logic [4:0] omfi);
+    case (omfi)
+      5'd4, 5'd9, 5'd14, 5'd19, 5'd24, 5'd29:        phase_after = 5'd0;
+      5'd0, 5'd5, 5'd10, 5'd15, 5'd20, 5'd25, 5'd30: phase_after = 5'd12;
+      5'd1, 5'd6, 5'd11, 5'd16, 5'd21, 5'd26, 5'd31: phase_after = 5'd4;
+      5'd2, 5'd7, 5'd12, 5'd17, 5'd22, 5'd27:        phase_after = 5'd16;
+      default:                                       phase_after = 5'd8;
     endcase
   endfunction
 
@@ -80,30 +90,41 @@ module frm_deskew (
   logic [3:0]  arriving;
   logic [3:0]  arriving_marker;
   logic [7:0]  first_mfas;
+  logic [1:0]  first_lane;
   logic [3:0]  back;
   logic [3:0]  back_marker;
   logic [3:0][7:0] back_mfas;
   logic [3:0]  back_target;
-  logic [3:0]  back_newer;
+  logic [3:0]  back_stray;
   logic        back_first;
   logic [3:0]  seeking;
   logic [3:0]  marker_back;
   logic [3:0]  found;
   logic [3:0]  hunt_issue;
+  logic [3:0]  hold_issue;
   logic [3:0]  discard_issue;
+  logic        hunt_entry;
+  logic [4:0]  discard_count;
+  logic        seeking_cycle;
+  logic        entering;
+  logic        leaving;
+  logic        joining;
 
   logic [3:0]  held;
   logic        target_valid;
   logic        target_bump;
   logic [7:0]  target_mfas;
+  logic [7:0]  passed_mfas;
   logic [4:0]  target_phase;
   logic        target_ready;
   logic        first_mismatch;
-  logic        newer_marker;
-  logic [6:0]  hunt_words;
-  logic        hunt_settled;
-  logic [5:0]  hold_age;
-  logic        reference_commit;
+  logic        stray_marker;
+  logic [1:0]  omfi_lane;
+  logic [9:0]  omfi_count;
+  logic        omfi_valid;
+  logic [4:0]  omfi;
+  logic [3:0][5:0] hold_words;
+  logic        hold_over;
   logic        hunt_fault;
   logic        hunt_fault_seen;
   logic [2:0]  prime_step;
@@ -122,8 +143,9 @@ module frm_deskew (
 
   assign lanes_ready = (&lane_locked) && !(|rd_hold);
 
-  // Returned words. Lockstep reads free their word at issue and are not looked at here,
-  // and a rewind drops the word that arrives with it, which was read past the marker.
+  // Returned words. Lockstep and discard reads free their word at issue and are not looked
+  // at here, nor are the reads of held lanes, and a rewind drops the word that arrives with
+  // it, which was read past the marker.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       marker[k] = rd_data[k][47:0] == FAS;
@@ -131,22 +153,25 @@ module frm_deskew (
   end
 
   assign seeking = (mode == HUNT) ? ~held : 4'd0;
-  assign arriving = (lock_valid[READ_LATENCY-1] ? 4'd0 : rd_data_valid) & ~found;
+  assign arriving = (seeking_cycle && !lock_valid[READ_LATENCY-1]) ? rd_data_valid & ~found & ~held : 4'd0;
   assign arriving_marker = arriving & marker & seeking;
 
   always_comb begin
-    first_mfas = rd_data[3][55:48];
+    first_mfas = line_byte(rd_data[3][55:48]);
+    first_lane = 2'd3;
     for (int k = 2; k >= 0; k--) begin
       if (arriving_marker[k]) begin
-        first_mfas = rd_data[k][55:48];
+        first_mfas = line_byte(rd_data[k][55:48]);
+        first_lane = 2'(k);
       end
     end
   end
 
   // We compare a word with the target as it arrives and decide on it in the next cycle,
-  // so that rewind and commit leave registers. The first marker of a hunt sets the target
-  // and is held only if the hunt has settled. Otherwise the target moves one multiframe
-  // on in the next cycle, and markers that arrive meanwhile are of the old frame.
+  // so that rewind and commit leave registers. The target is the multiframe after the
+  // first marker that the hunt reads. That frame cannot have gone by on any lane, so no
+  // marker before it needs a second look. The target moves one on in the cycle after the
+  // first marker, and markers that arrive meanwhile are of the first marker's frame.
   always_ff @(posedge clk) begin
     if (rst) begin
       back <= 4'd0;
@@ -154,22 +179,18 @@ module frm_deskew (
     end else begin
       back <= arriving;
       for (int k = 0; k < 4; k++) begin
-        if (target_valid) begin
-          back_target[k] <= arriving_marker[k] && !target_bump && (rd_data[k][55:48] == target_mfas);
-        end else begin
-          back_target[k] <= arriving_marker[k] && hunt_settled;
-        end
+        back_target[k] <= arriving_marker[k] && target_valid && !target_bump
+                       && (line_byte(rd_data[k][55:48]) == target_mfas);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      logic [7:0] distance;
-      distance = rd_data[k][55:48] - target_mfas;
       back_marker[k] <= marker[k];
-      back_mfas[k] <= rd_data[k][55:48];
-      back_newer[k] <= target_valid && !target_bump && distance != 8'd0 && !distance[7];
+      back_mfas[k] <= line_byte(rd_data[k][55:48]);
+      back_stray[k] <= target_valid && (line_byte(rd_data[k][55:48]) != target_mfas)
+                    && (line_byte(rd_data[k][55:48]) != passed_mfas);
     end
     back_first <= !target_valid;
   end
@@ -177,48 +198,89 @@ module frm_deskew (
   assign marker_back = back & back_marker & seeking;
   assign found = back_target & seeking;
 
-  // A lockstep read frees its word as it issues. The writer sees the freed word only
-  // through the Gray crossing, several cycles after the macro read, and the earlier
+  // Hunt entry and exit. Every lane rewinds in the first and in the last cycle of a hunt,
+  // which drops the reads in flight, so discard reads may free their word at issue and
+  // no read is freed twice. A word that would have been freed in the last cycle is read
+  // again and dropped in DISCARD.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hunt_entry <= 1'b1;
+    end else begin
+      hunt_entry <= mode != HUNT;
+    end
+  end
+
+  assign entering = (mode == HUNT) && hunt_entry;
+  assign leaving = (mode == HUNT) && (!lanes_ready || error_seen || hunt_fault_seen || hold_over);
+  assign seeking_cycle = (mode == HUNT) && !entering && !leaving;
+
+  // When the last lanes find the target, the held lanes rewind with them to their markers
+  assign joining = (|found) && (&(held | found));
+
+  // A lockstep or discard read frees its word as it issues. The writer sees the freed word
+  // only through the Gray crossing, several cycles after the macro read, and the earlier
   // commit keeps a lane with 48 words of skew clear of a full buffer.
-  assign rd_rewind = found;
-  assign rd_commit = {4{lockstep_issue}} | (back & ~found);
+  assign rd_rewind = found | (held & {4{joining}}) | {4{entering || leaving}};
+  assign rd_commit = {4{lockstep_issue}} | discard_issue | (back & ~found & {4{!leaving}});
 
   // Read issue
   assign lockstep_issue = (mode == ALIGNED) && credit_ok && (&rd_nonempty);
   assign discard_issue = (mode == DISCARD) ? rd_nonempty : 4'd0;
-  assign hunt_issue = seeking & rd_nonempty & ~found;
-  assign rd_issue = {4{lockstep_issue}} | discard_issue | hunt_issue;
+  assign hunt_issue = seeking_cycle ? seeking & rd_nonempty & ~found : 4'd0;
+  assign hold_issue = (seeking_cycle && !joining && !(&held)) ? held & rd_nonempty : 4'd0;
+  assign rd_issue = {4{lockstep_issue}} | discard_issue | hunt_issue | hold_issue;
 
   // Hunt target
   always_ff @(posedge clk) begin
     if (rst || mode != HUNT) begin
       target_valid <= 1'b0;
       target_bump <= 1'b0;
-      target_ready <= 1'b0;
       target_mfas <= 8'd0;
-      target_phase <= 5'd0;
-      hunt_words <= 7'd0;
-      hunt_settled <= 1'b0;
+      passed_mfas <= 8'd0;
     end else begin
-      target_ready <= target_valid && !target_bump;
-      target_phase <= phase_of(target_mfas);
       if (!target_valid && (|arriving_marker)) begin
         target_valid <= 1'b1;
-        target_bump <= !hunt_settled;
+        target_bump <= 1'b1;
         target_mfas <= first_mfas;
+        passed_mfas <= first_mfas;
       end
       if (target_bump) begin
         target_bump <= 1'b0;
         target_mfas <= target_mfas + 8'd1;
       end
-      if (!target_valid && rd_commit[0] && hunt_words != SETTLE_WORDS) begin
-        hunt_words <= hunt_words + 7'd1;
-      end
-      hunt_settled <= hunt_words == SETTLE_WORDS;
     end
   end
 
-  // Markers of the first cycle must agree, and no later marker may be newer than the target
+  // The lane of the first marker reads on through its frame and picks up the OMFI on the
+  // way, which gives the slot phase of the target long before any lane holds it.
+  always_ff @(posedge clk) begin
+    if (rst || mode != HUNT) begin
+      omfi_lane <= 2'd0;
+      omfi_count <= 10'd0;
+      omfi_valid <= 1'b0;
+      target_ready <= 1'b0;
+    end else begin
+      if (!target_valid && (|arriving_marker)) begin
+        omfi_lane <= first_lane;
+        omfi_count <= 10'd1;
+      end else if (target_valid && !omfi_valid && arriving[omfi_lane]) begin
+        omfi_count <= omfi_count + 10'd1;
+        omfi_valid <= omfi_count == OMFI_POSITION;
+      end
+      target_ready <= omfi_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!omfi_valid) begin
+      omfi <= 5'(line_byte(rd_data[omfi_lane][127:120]));
+    end
+    target_phase <= phase_after(omfi);
+  end
+
+  // Markers of the first cycle must agree, and every later marker must be of the target or
+  // of the frame before it. Any other means a wrong target (a bad first marker), which
+  // no lane might ever reach.
   always_comb begin
     first_mismatch = 1'b0;
     for (int k = 0; k < 4; k++) begin
@@ -228,33 +290,36 @@ module frm_deskew (
     end
   end
 
-  assign newer_marker = |(marker_back & back_newer);
+  assign stray_marker = |(marker_back & back_stray);
 
-  // Hold age counts the words committed by the lowest lane still hunting
-  always_comb begin
-    logic [3:0] seek_commit;
-    seek_commit = rd_commit & seeking;
-    reference_commit = seek_commit[0]
-                    || (held[0] && seek_commit[1])
-                    || (held[0] && held[1] && seek_commit[2])
-                    || (held[0] && held[1] && held[2] && seek_commit[3]);
-  end
-
+  // Words held past each marker
   always_ff @(posedge clk) begin
     if (rst || mode != HUNT) begin
       held <= 4'd0;
-      hold_age <= 6'd0;
+      hold_words <= '0;
     end else begin
       held <= held | found;
-      if ((|held) && reference_commit) begin
-        hold_age <= hold_age + 6'd1;
+      for (int k = 0; k < 4; k++) begin
+        if (hold_issue[k]) begin
+          hold_words[k] <= hold_words[k] + 6'd1;
+        end
       end
     end
   end
 
-  // Lanes that disagree on the multiframe, or a hold past the skew, restart the hunt
-  assign hunt_fault = (mode == HUNT)
-                   && (first_mismatch || newer_marker || (!(&held) && hold_age == HOLD_LIMIT));
+  always_comb begin
+    hold_over = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (hold_words[k] == HOLD_LIMIT) begin
+        hold_over = 1'b1;
+      end
+    end
+  end
+
+  // Lanes that disagree on the multiframe restart the hunt, and so does a hold past the
+  // skew. The hold limit acts in the cycle it is reached, because every cycle there is
+  // another word in the held lane.
+  assign hunt_fault = (mode == HUNT) && (first_mismatch || stray_marker);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -278,7 +343,6 @@ module frm_deskew (
 
   assign plan_load = prime_step == 3'd1;
   assign plan_advance = (prime_step >= 3'd2) && (prime_step <= 3'd4);
-  assign plan_mfas = target_mfas;
   assign plan_phase = target_phase;
 
   assign start_align = (mode == HUNT) && (&held) && (prime_step == PRIMED) && !hunt_fault_seen;
@@ -287,12 +351,22 @@ module frm_deskew (
   always_ff @(posedge clk) begin
     if (rst) begin
       mode <= DISCARD;
-    end else if (!lanes_ready || error_seen || hunt_fault_seen) begin
+    end else if (!lanes_ready || error_seen || hunt_fault_seen || (mode == HUNT && hold_over)) begin
       mode <= DISCARD;
-    end else if (mode == DISCARD) begin
+    end else if (mode == DISCARD && discard_count == DISCARD_CYCLES) begin
       mode <= HUNT;
     end else if (start_align) begin
       mode <= ALIGNED;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      discard_count <= DISCARD_CYCLES;
+    end else if (mode == HUNT && hold_over) begin
+      discard_count <= 5'd0;
+    end else if (discard_count != DISCARD_CYCLES) begin
+      discard_count <= discard_count + 5'd1;
     end
   end
 
@@ -312,9 +386,7 @@ module frm_deskew (
       if (position == LAST_POSITION) begin
         position <= 10'd0;
         frame_mfas <= frame_mfas + 8'd1;
-        if (frame_mfas == 8'hFF) begin
-          frame_phase <= 5'd0;
-        end else if (frame_phase >= 5'd8) begin
+        if (frame_phase >= 5'd8) begin
           frame_phase <= frame_phase - 5'd8;
         end else begin
           frame_phase <= frame_phase + 5'd12;
@@ -345,7 +417,7 @@ module frm_deskew (
   always_comb begin
     markers_good = &marker;
     for (int k = 0; k < 4; k++) begin
-      if (rd_data[k][55:48] != frame_mfas) begin
+      if (line_byte(rd_data[k][55:48]) != frame_mfas) begin
         markers_good = 1'b0;
       end
     end
