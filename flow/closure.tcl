@@ -193,12 +193,6 @@ set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_pa
 set hold_cells {}
 set microns [$block getDbUnitsPerMicron]
 if {[llength $paths] > 0} {
-  set fillers {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isFiller]} {
-      dict set fillers [[$inst getMaster] getName] 1
-    }
-  }
   remove_fillers
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
@@ -299,7 +293,17 @@ if {[llength $paths] > 0} {
   }
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/6_hold_cells_drc.rpt -verbose 1
-  filler_placement [dict keys $fillers]
+  # Fillers of every flavor in the libraries, since a hold cell may bring the first SLVT
+  # cell to the layout
+  set fillers {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[$master isFiller]} {
+        lappend fillers [$master getName]
+      }
+    }
+  }
+  filler_placement $fillers
   global_connect
   puts "Closure: [llength $hold_cells] hold cells, [dict size $touched] nets routed again"
 
