@@ -1,7 +1,11 @@
 // Instance frame buffer: a 64-word ring in one single-port macro, writes and reads in alternate slots.
 
+// The assembler pads only into an empty buffer. Every word kept below the watermark at
+// the request ceiling is space lost to a request pause, and the lanes slip when a pause
+// runs longer than the buffers can take in. Pad arrives at 128 bits a cycle, above the
+// ceiling's 120, so the gearbox window never waits for it.
 module frm_frame_buffer #(
-  parameter int LOW_WATERMARK = 8
+  parameter int LOW_WATERMARK = 1
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -46,7 +50,7 @@ module frm_frame_buffer #(
     if (write_accept) begin
       full_next = stored == 7'd63;
       empty_next = 1'b0;
-      low_next = stored < 7'(LOW_WATERMARK - 1);
+      low_next = stored + 7'd1 < 7'(LOW_WATERMARK);
     end
     if (read_accept) begin
       full_next = 1'b0;
