@@ -36,7 +36,8 @@ module frm_distributor #(
 
   // Issue to slot remover output: buffer read (3), reorder (1), compaction (1)
   localparam int         PIPE_DEPTH  = 5;
-  localparam logic [4:0] QUEUE_LIMIT = 5'(QUEUE_UNITS);
+  localparam int         CREDIT_BITS = $clog2(QUEUE_UNITS + 1);
+  localparam logic [CREDIT_BITS:0] QUEUE_LIMIT = (CREDIT_BITS + 1)'(QUEUE_UNITS);
 
   // (base + step) modulo the instance count, for base below the count and step up to 4
   function automatic logic [1:0] wrap_add(input logic [1:0] base, input logic [2:0] step, input logic [2:0] modulus);
@@ -86,8 +87,8 @@ module frm_distributor #(
   logic [INSTANCES-1:0][1:0]        need_next;
   logic [INSTANCES-1:0][2:0]        need_pair;
 
-  logic [INSTANCES-1:0][3:0]        credit;
-  logic [INSTANCES-1:0][4:0]        credit_base;
+  logic [INSTANCES-1:0][CREDIT_BITS-1:0] credit;
+  logic [INSTANCES-1:0][CREDIT_BITS:0]   credit_base;
   logic [INSTANCES-1:0]             fits_now;
   logic [INSTANCES-1:0]             fits_pair;
   logic                             credit_ok_if_issue;
@@ -150,23 +151,23 @@ module frm_distributor #(
   // Credits
   always_comb begin
     for (int i = 0; i < INSTANCES; i++) begin
-      credit_base[i] = {1'b0, credit[i]} + {3'd0, credit_return[i]} + {3'd0, refund[i]};
-      fits_now[i] = {3'd0, need_now[i]} <= credit_base[i];
-      fits_pair[i] = {2'd0, need_pair[i]} <= credit_base[i];
+      credit_base[i] = {1'b0, credit[i]} + (CREDIT_BITS + 1)'(credit_return[i]) + (CREDIT_BITS + 1)'(refund[i]);
+      fits_now[i] = (CREDIT_BITS + 1)'(need_now[i]) <= credit_base[i];
+      fits_pair[i] = (CREDIT_BITS + 1)'(need_pair[i]) <= credit_base[i];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int i = 0; i < INSTANCES; i++) begin
-        credit[i] <= QUEUE_LIMIT[3:0];
+        credit[i] <= QUEUE_LIMIT[CREDIT_BITS-1:0];
       end
     end else begin
       for (int i = 0; i < INSTANCES; i++) begin
         if (lockstep_issue) begin
-          credit[i] <= 4'(credit_base[i] - {3'd0, need_now[i]});
+          credit[i] <= CREDIT_BITS'(credit_base[i] - (CREDIT_BITS + 1)'(need_now[i]));
         end else begin
-          credit[i] <= credit_base[i][3:0];
+          credit[i] <= credit_base[i][CREDIT_BITS-1:0];
         end
       end
     end
@@ -255,7 +256,7 @@ module frm_distributor #(
       for (int i = 0; i < INSTANCES; i++) begin
         assert (credit_base[i] <= QUEUE_LIMIT);
         if (lockstep_issue) begin
-          assert ({3'd0, need_now[i]} <= credit_base[i]);
+          assert ((CREDIT_BITS + 1)'(need_now[i]) <= credit_base[i]);
         end
       end
     end

@@ -20,11 +20,13 @@ FRONTEND_MODELS := rtl/frm_lane_buffer.sv \
 FRONTEND_SOURCES := $(FRONTEND_RTL) $(FRONTEND_MODELS) tests/unit/frontend_tb.sv
 
 # Builds: instances and payload queue depth
-BUILDS := 4-12 3-12 4-14
+BUILDS := 4-12 3-12 4-14 4-16 3-16
 
 RUNS_4-12 := basic phases skew map200 marker lane_reset
 RUNS_3-12 := basic phases map200
 RUNS_4-14 := line_rate
+RUNS_4-16 := basic line_rate
+RUNS_3-16 := basic map200
 
 LOGS := $(foreach b,$(BUILDS),$(foreach r,$(RUNS_$(b)),$(FRONTEND_BUILD)/$(b)-$(r).log))
 
