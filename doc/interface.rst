@@ -454,9 +454,9 @@ receiver removes pad by the flags alone, because pad may fall anywhere in a
 frame. The count is a check on the flags.
 
 An instance inserts pad only when it must. A data word takes two payload units
-when two are queued. When fewer are queued and the instance's frame buffer
-holds fewer than 8 words, the word is completed with pad, payload first (in the
-lower half). Otherwise the instance waits for payload. Header and trailer need
+when two are queued. When fewer are queued and the instance's frame buffer is
+empty, the word is completed with pad, payload first (in the lower half).
+Otherwise the instance waits for payload. Header and trailer need
 no payload, so with no aligned input the frames carry pad only, with all 248
 flags set and a count of 248.
 
@@ -546,6 +546,12 @@ that falls into one window, so the lane buffers cannot creep towards a slip.
 Between floor and ceiling the instances absorb the difference with pad. The
 floor need not hold across a core reset or a datapath restart, because the core
 discards lane words until it has realigned.
+
+Because the floor is counted over 1,000 cycles, the encoder may send its
+requests in bursts at the ceiling and then pause. The longest pause that the
+contract allows is 170 cycles at 400G, 174 at 300G and 161 at 200G. The block
+takes in any such pattern without a slip, with any legal slot map, up to 48
+words of skew and every lane at up to 100 ppm above its nominal rate.
 
 Configuration stream
 ====================

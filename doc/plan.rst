@@ -64,7 +64,7 @@ Unit                         Domain   Count   Cells (est)  Flops
 ``frm_reorder``              core     1       2,000        512
 ``frm_slot_remover``         core     1       5,000        526
 ``frm_distributor``          core     1       1,000        123
-``frm_assembler``            core     INST.   4,500        2,080
+``frm_assembler``            core     INST.   4,500        2,336
 ``frm_frame_buffer``         core     INST.   (above)      544
 ``frm_gearbox``              core     INST.   5,000        1,780
 ``frm_interleaver``          core     1       1,500        511
@@ -72,8 +72,8 @@ Unit                         Domain   Count   Cells (est)  Flops
 ============================ ======== ======= ============ =========
 
 Cells and flops are per copy. The flops are counted from the RTL as
-elaborated, with the lane buffer's synchronizers, the assembler's 14-unit
-payload queue (1,792 flops) and the gearbox's 1,024-bit window included. The
+elaborated, with the lane buffer's synchronizers, the assembler's 16-unit
+payload queue (2,048 flops) and the gearbox's 1,024-bit window included. The
 cells are the estimates made before the RTL. With three instances they come to
 about 55,500 cells and 19,200 flops (16,400 of them on ``core_clk`` and about
 720 on each lane clock), and with four to about 65,000 cells and 23,600
@@ -282,7 +282,7 @@ The deskew issues a lockstep read when all four buffers hold a word and the
 distributor's ``credit_ok`` is 1. A slot walker runs three reads ahead of the
 deskew, so the distributor knows what the next two reads give each instance
 and registers the credit decision for the next read a cycle early. Each
-instance has 14 credits, one per unit of its payload queue. A read is debited
+instance has 16 credits, one per unit of its payload queue. A read is debited
 at once by the units it will deliver, and an assembler returns credit as it
 takes units out of its queue. A read that the deskew cancels on the way is
 refunded when its slot in the distributor's ledger comes due.
@@ -313,12 +313,95 @@ header or trailer write inside the run takes away two more units of drain,
 which brings the need to about 14. At line rate the lanes never pause, so
 every read that waits is a word of lane-buffer margin lost for good.
 
-The queue therefore holds 14 units. With 12 the front-end unit bench at line
+Line rate needs a queue of 14 units. With 12 the front-end unit bench at line
 rate waited for credit about once in 250 aligned cycles and slipped after
 roughly 11,000 cycles, and a cycle model gave the same for any loop length from
 3 to 8 cycles. With 14 neither ever waited. The top-level line-rate run
 measures over 4,000 cycles, which is too short to show the slip, so it checks
-the figure rather than the margin.
+the figure rather than the margin. The queue holds 16 units, because the
+request pauses below need two more.
+
+Request pauses
+--------------
+
+The floor is counted over 1,000 cycles, so the encoder may pack its requests
+at the ceiling and then pause. The longest pause ends a window whose other
+cycles hold the floor's requests at the ceiling:
+
+=========== ================= ============================== ===============
+Modulation  Floor             Shortest run of floor requests Longest pause
+=========== ================= ============================== ===============
+400G        830               830 cycles                     170 cycles
+300G        620               826 cycles (206 x 4 + 2)       174 cycles
+200G        420               839 cycles (2 x 419 + 1)       161 cycles
+=========== ================= ============================== ===============
+
+During a pause the lanes go on writing 0.7517 words a cycle. With every slot
+of the modulation equipped, each lockstep read gives every active instance one
+unit, so the instances must take in about 0.75 units a cycle until the
+requests resume, and the lane buffers take in the rest. At the ceiling an
+instance enters the pause with its frame buffer at the low watermark W and
+its queue empty, and it can then take in
+
+    A = (64 - W) x 2 x 124/126 + Q units
+
+where the header and trailer take 2 of every 126 frame words and Q is the
+queue. The early lanes hold their skew s on top of the late lane's few words,
+the read pipeline and the pointer crossing, and after the requests resume a
+freed lane word reaches the writer only about 14 cycles later (frame-buffer
+read, assembler write, queue pop and credit, lockstep read, Gray crossing).
+The lane buffers slip once the pause is longer than about
+
+    P = (A - 1.7 - (s - 48)) / 0.7517 cycles
+
+The constant folds the lane buffer's room and the 14 cycles into one figure.
+We measured it with the pause bench (``tests/unit/pause.mk``) at 48 words of
+skew and +100 ppm on every lane, and the bench's sweeps agree with the
+formula to within a cycle for every W and Q that we tried. Each unit of
+instance storage is worth 1.33 cycles of pause, and so is each word of skew
+below 48.
+
+Release 2.0 had W = 8 and Q = 14, so A = 124.2 units and P = 163 cycles,
+short of every modulation's longest pause except 200G with a map that spreads
+its slots evenly. The words held at the watermark do nothing for the ceiling,
+so we took W down to 1, the least that still pads. Pad is written at 128 bits a cycle, above the 120
+bits a cycle that the ceiling takes, so the gearbox window sees no difference
+(60 to 68 bytes of slack at every extraction at W = 1 and at W = 8 alike, in
+every modulation, from the first request after a reset or restart). With
+W = 1 and Q = 14, A = 138.0 units and P = 182 cycles.
+
+A legal map can bunch its slots, and then the reads of a pause deliver more
+units than one per instance. The worst 300G case equips slots 0 to 14 of
+every lane, which gives runs of 15 reads of 4 units and up to 5 units more per
+instance than an even map. At 200G slots 0 to 9 of every lane give up to 10
+more. With W = 1 alone the bunched 300G map kept only 2 cycles of margin, so
+the queue grew by one unit per bank to Q = 16, which adds 2.7 cycles. The
+tolerances measured by the pause bench, at 48 words of skew unless noted, are
+these:
+
+==================================== ======== ========== ========== ==========
+Case                                 Longest  W 8, Q 14  W 1, Q 14  W 1, Q 16
+                                     pause
+==================================== ======== ========== ========== ==========
+400G, every slot                     170      162        181        184
+400G, every slot, 47 words           170      164        183        185
+300G, every slot                     174      163        182        185
+300G, every slot, 47 words           174      164        183        186
+300G, slots 0 to 14 of every lane    174      161        176        180
+200G, lanes 0 and 1                  161      163        181        184
+200G, slots 0 to 9 of every lane     161      155        173        177
+==================================== ======== ========== ========== ==========
+
+The chosen W = 1 and Q = 16 keep at least 6 cycles above the longest pause in
+every case, 10 or more with every slot equipped. The figures are the same for
+one early lane as for three and in both builds. In the 800 ps grade a core
+cycle carries only 0.658 lane words, so the margin grows there. The two more
+units cost 256 flops and 16 clock gates per instance. Synthesis of the queue
+alone at 800 ps gives 4,069 cells and 861 um2 against 3,533 cells and
+751 um2 at 14 units, so about 1,640 cells and 330 um2 at three instances and
+2,180 cells and 440 um2 at four, with the distributor's wider credit counters
+adding about 30 cells. The credit counters grow from 4 to 5 bits, which adds
+one bit to the prepared credit checks.
 
 FEC request path
 ----------------
