@@ -86,4 +86,4 @@ uncertainty_ns = [0.008, 0.3]
 top = "fuling_frm_tb"
 files = ["model/frm_model.sv", "tb/frm_lane_source.sv", "tb/frm_cfg_master.sv", "tb/frm_fec_checker.sv", "tb/fuling_frm_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=byte_order", "+test=omfi_slots", "+test=hunt_hold", "+test=first_mfas"]
+plusargs = ["+test=byte_order", "+test=omfi_slots", "+test=hunt_hold", "+test=first_mfas", "+test=bursts"]

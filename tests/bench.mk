@@ -5,7 +5,7 @@
 BENCH_DIR ?= build/bench
 BENCH_CPUS ?= 0-3
 BENCH_PERIOD_NS ?= 0.914
-BENCH_TESTS ?= workload line_rate floor 200g 300g core_reset lane_reset changes config marker_loss slip meeting byte_order omfi_slots hunt_hold first_mfas
+BENCH_TESTS ?= workload line_rate floor 200g 300g core_reset lane_reset changes config marker_loss slip meeting byte_order omfi_slots hunt_hold first_mfas bursts
 BENCH_RTL ?= -f rtl/sim_models.f -f rtl/files.f
 BENCH_CELL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 BENCH_CELLS = $(addprefix -v $(BENCH_CELL_DIR)/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
