@@ -8,7 +8,8 @@ module frontend_tb;
 
   localparam int          FRAME_WORDS = 956;
   localparam int          MAX_SKEW    = 48;
-  localparam logic [47:0] FAS         = 48'h28_28_28_F6_F6_F6;
+  // F6 F6 F6 28 28 28 in line order, each byte sent MSB first
+  localparam logic [47:0] FAS         = 48'h14_14_14_6F_6F_6F;
 
   // Run settings
   string       test = "basic";
@@ -19,10 +20,15 @@ module frontend_tb;
   int          skew [4] = '{0, 3, 7, 1};
   int          lock_wait [4] = '{100, 300, 200, 500};
   int          start_mfas = 252;
+  int          start_omfi = 3;
   int          corrupt_frame = -1;
+  int          corrupt_again = -1;
   int          corrupt_lane = 1;
   int          restart_every = 0;
   int          lane_reset_cycle = -1;
+  int          bad_first_mfas = -1;
+  int          relock_cycle = -1;
+  int          realign_cycle = -1;
   bit          assembler_like = 1'b0;
   bit          consumer_stalls = 1'b1;
 
@@ -44,18 +50,28 @@ module frontend_tb;
   int          alignments = 0;
   logic [4:0]  phases_seen = '0;
 
-  // Test data: a frame block is tagged with its lane, frame and position
+  // Test data: a frame block is tagged with its lane, frame and position. The OMFI
+  // counts 0 to 19 on its own, out of step with the MFAS, and sits in block (3, 0).
+  function automatic logic [7:0] omfi_of(input int frame);
+    return 8'((start_omfi + frame) % 20);
+  endfunction
+
   function automatic logic [127:0] block(input int lane, input int frame, input int position);
     logic [7:0] mfas;
+    logic [127:0] value;
     mfas = 8'(start_mfas + frame);
     if (position == 0) begin
-      return {32'd0, 32'(frame), 8'(lane), mfas, FAS};
+      return {32'd0, 32'(frame), 8'(lane), {<<{mfas}}, FAS};
     end
-    return {40'h5EED00_0000, 8'(lane), 8'(frame * 7 + position), mfas, 32'(frame), 16'(position), 8'(lane), 8'h5A};
+    value = {40'h5EED00_0000, 8'(lane), 8'(frame * 7 + position), mfas, 32'(frame), 16'(position), 8'(lane), 8'h5A};
+    if (position == 717) begin
+      value[127:120] = {<<{omfi_of(frame)}};
+    end
+    return value;
   endfunction
 
   function automatic int phase_of(input int frame);
-    return (12 * ((start_mfas + frame) % 256 % 5)) % 20;
+    return (12 * int'(omfi_of(frame))) % 20;
   endfunction
 
   // Logical lanes that keep their block at a frame position
@@ -123,8 +139,24 @@ module frontend_tb;
         corrupt_frame = 3;
         run_cycles = 9000;
       end
+      // Lane 0 misses the marker that the next hunt targets, so the others hold theirs
+      // until the hold limit starts the hunt again
+      "hold": begin
+        corrupt_lane = 0;
+        corrupt_frame = 3;
+        corrupt_again = 5;
+        run_cycles = 14000;
+      end
       "lane_reset": begin
         lane_reset_cycle = 4000;
+        run_cycles = 11000;
+      end
+      // The marker that confirms lane 2's lock after its reset, the first that the hunt
+      // reads, carries a wrong MFAS
+      "bad_first": begin
+        skew = '{4, 16, 26, 0};
+        lane_reset_cycle = 4000;
+        bad_first_mfas = 48;
         run_cycles = 11000;
       end
       default: begin
@@ -163,9 +195,21 @@ module frontend_tb;
   logic [3:0]        rd_data_valid;
   logic [3:0]        rd_locked;
 
+  int peak_words [4] = '{0, 0, 0, 0};
+  int hold_peak = 0;
+
   for (genvar k = 0; k < 4; k++) begin : g_lane
     int produced = 0;
     int seen = 0;
+
+    // Words held in the writer's view
+    always @(posedge rxclk[k]) begin
+      int held_words;
+      held_words = int'(7'(u_buffer.wr_ptr - u_buffer.rd_ptr_lane));
+      if (!wr_hold[k] && held_words > peak_words[k]) begin
+        peak_words[k] = held_words;
+      end
+    end
 
     // Written at the falling edge, so full and hold are those that the next rising edge sees
     always @(negedge rxclk[k]) begin
@@ -174,7 +218,8 @@ module frontend_tb;
       index = produced + MAX_SKEW - skew[k];
       produced <= produced + 1;
       word = block(k, index / FRAME_WORDS, index % FRAME_WORDS);
-      if (index / FRAME_WORDS == corrupt_frame && index % FRAME_WORDS == 0 && k == corrupt_lane) begin
+      if ((index / FRAME_WORDS == corrupt_frame || index / FRAME_WORDS == corrupt_again)
+          && index % FRAME_WORDS == 0 && k == corrupt_lane) begin
         word[7:0] = 8'hF7;
       end
       wr_data[k] <= word;
@@ -185,6 +230,13 @@ module frontend_tb;
       end else begin
         seen <= seen + 1;
         if (wr_locked[k] || (seen >= lock_wait[k] && word[47:0] == FAS)) begin
+          if (!wr_locked[k] && k == 2 && lane_reset_cycle >= 0 && cycle > lane_reset_cycle) begin
+            relock_cycle = cycle;
+            if (bad_first_mfas >= 0) begin
+              word[55:48] = {<<{8'(bad_first_mfas)}};
+              wr_data[k] <= word;
+            end
+          end
           wr_locked[k] <= 1'b1;
           if (wr_full[k]) begin
             wr_locked[k] <= 1'b0;
@@ -230,7 +282,6 @@ module frontend_tb;
   logic              lockstep_issue;
   logic              plan_load;
   logic              plan_advance;
-  logic [7:0]        plan_mfas;
   logic [4:0]        plan_phase;
   logic              credit_ok;
   logic              plan_idle;
@@ -263,7 +314,6 @@ module frontend_tb;
     .lockstep_issue     (lockstep_issue),
     .plan_load          (plan_load),
     .plan_advance       (plan_advance),
-    .plan_mfas          (plan_mfas),
     .plan_phase         (plan_phase),
     .credit_ok          (credit_ok),
     .plan_idle          (plan_idle),
@@ -302,7 +352,6 @@ module frontend_tb;
     .lockstep_issue (lockstep_issue),
     .plan_load      (plan_load),
     .plan_advance   (plan_advance),
-    .plan_mfas      (plan_mfas),
     .plan_phase     (plan_phase),
     .credit_ok      (credit_ok),
     .plan_idle      (plan_idle),
@@ -360,14 +409,24 @@ module frontend_tb;
       unit_number = 0;
     end
 
-    if (plan_load) begin
+    if (u_deskew.start_align) begin
+      for (int k = 0; k < 4; k++) begin
+        if (int'(u_deskew.hold_words[k]) > hold_peak) begin
+          hold_peak = int'(u_deskew.hold_words[k]);
+        end
+      end
+    end
+
+    // A hunt may load the walker for a wrong target and restart, so the scoreboard starts
+    // when the lanes align
+    if (u_deskew.start_align) begin
       alignments++;
-      expect_frame = (int'(plan_mfas) - start_mfas) & 255;
+      expect_frame = (int'(u_deskew.target_mfas) - start_mfas) & 255;
       if (expect_frame < last_frame) begin
         expect_frame += 256;
       end
       expect_position = 0;
-      phases_seen[(start_mfas + expect_frame) % 256 % 5] = 1'b1;
+      phases_seen[int'(omfi_of(expect_frame)) % 5] = 1'b1;
       if (plan_phase != 5'(phase_of(expect_frame))) begin
         $display("BENCH ERROR cycle %0d: phase %0d for frame %0d", cycle, plan_phase, expect_frame);
         errors++;
@@ -429,6 +488,9 @@ module frontend_tb;
     end
     if (aligned) begin
       aligned_cycles++;
+      if (relock_cycle >= 0 && realign_cycle < 0) begin
+        realign_cycle = cycle;
+      end
     end
     if (aligned && (&rd_nonempty) && !credit_ok) begin
       credit_stalls++;
@@ -467,7 +529,9 @@ module frontend_tb;
     for (int frame = first_frame; frame < last_frame; frame++) begin
       int wanted;
       wanted = units_in_frame(frame);
-      if (frame == corrupt_frame) begin
+      // The hunt after a failed frame start targets the frame after the next marker
+      if (frame == corrupt_frame || frame == corrupt_frame + 1
+          || (corrupt_again >= 0 && frame >= corrupt_again && frame <= corrupt_again + 1)) begin
         wanted = 0;
       end else if (restart_every == 0 && lane_reset_cycle < 0 && wanted != 0) begin
         full_frames++;
@@ -482,6 +546,8 @@ module frontend_tb;
     end
     $display("test %s: %0d alignments, %0d lockstep reads in %0d cycles, %0d credit stalls, %0d slips, %0d deskew errors, frames %0d to %0d",
              test, alignments, lockstep_reads, cycle, credit_stalls, slips, deskew_errors, first_frame, last_frame);
+    $display("FIGURE peak_lane_words %0d %0d %0d %0d", peak_words[0], peak_words[1], peak_words[2], peak_words[3]);
+    $display("FIGURE hold_words_at_alignment %0d", hold_peak);
     if (test == "line_rate") begin
       $display("FIGURE reads_per_aligned_cycle %0.4f", real'(lockstep_reads) / real'(aligned_cycles));
     end
@@ -493,11 +559,19 @@ module frontend_tb;
       $display("BENCH ERROR aligned only at multiframe phases %b", phases_seen);
       errors++;
     end
-    if (test == "lane_reset" && alignments < 2) begin
+    // One to two frames of 956 words after the lock, with the lane and crossing pipelines
+    if (relock_cycle >= 0) begin
+      $display("FIGURE realign_cycles %0d", realign_cycle - relock_cycle);
+      if (realign_cycle < 0 || realign_cycle - relock_cycle > (2 * FRAME_WORDS * rx_period[2]) / CORE_PERIOD + 100) begin
+        $display("BENCH ERROR aligned %0d cycles after the lock at cycle %0d", realign_cycle - relock_cycle, relock_cycle);
+        errors++;
+      end
+    end
+    if ((test == "lane_reset" || test == "bad_first") && alignments < 2) begin
       $display("BENCH ERROR no realignment after the lane reset");
       errors++;
     end
-    if (test == "marker" && deskew_errors != 1) begin
+    if ((test == "marker" || test == "hold") && deskew_errors != 1) begin
       $display("BENCH ERROR %0d deskew errors, expected one", deskew_errors);
       errors++;
     end
