@@ -376,8 +376,8 @@ every lane, which gives runs of 15 reads of 4 units and up to 5 units more per
 instance than an even map. At 200G slots 0 to 9 of every lane give up to 10
 more. With W = 1 alone the bunched 300G map kept only 2 cycles of margin, so
 the queue grew by one unit per bank to Q = 16, which adds 2.7 cycles. The
-tolerances measured by the pause bench, at 48 words of skew unless noted, are
-these:
+pause bench's sweeps of 40,000 cycles give these tolerances, at 48 words of
+skew unless noted:
 
 ==================================== ======== ========== ========== ==========
 Case                                 Longest  W 8, Q 14  W 1, Q 14  W 1, Q 16
@@ -387,14 +387,18 @@ Case                                 Longest  W 8, Q 14  W 1, Q 14  W 1, Q 16
 400G, every slot, 47 words           170      164        183        185
 300G, every slot                     174      163        182        185
 300G, every slot, 47 words           174      164        183        186
-300G, slots 0 to 14 of every lane    174      161        176        180
+300G, slots 0 to 14 of every lane    174      161        178        179
 200G, lanes 0 and 1                  161      163        181        184
-200G, slots 0 to 9 of every lane     161      155        173        177
+200G, slots 0 to 9 of every lane     161      155        176        176
 ==================================== ======== ========== ========== ==========
 
-The chosen W = 1 and Q = 16 keep at least 6 cycles above the longest pause in
-every case, 10 or more with every slot equipped. The figures are the same for
-one early lane as for three and in both builds. In the 800 ps grade a core
+A bunched map's tolerance depends on where the pauses fall in its slot cycle,
+so it moves by a cycle or two from one sweep to the next. Sweeps of 150,000
+cycles at 300G found 176 cycles for the bunched map with W = 1 and Q = 14, and
+179 and 184 cycles with Q = 16. The chosen W = 1 and Q = 16 therefore keep at
+least 5 cycles above the longest pause in every case, and 10 or more with
+every slot equipped. The figures are the same within a cycle for one early
+lane as for three, and in both builds. In the 800 ps grade a core
 cycle carries only 0.658 lane words, so the margin grows there. The two more
 units cost 256 flops and 16 clock gates per instance. Synthesis of the queue
 alone at 800 ps gives 4,069 cells and 861 um2 against 3,533 cells and

@@ -5,7 +5,7 @@ PAUSE_JOBS  ?= 4
 VERILATOR   ?= verilator
 PIN         ?= taskset -c 0-$(shell echo $$(($(PAUSE_JOBS) - 1)))
 
-PAUSE_SOURCES := $(shell cat rtl/files.f rtl/sim_models.f) tests/unit/pause_tb.sv
+PAUSE_SOURCES := $(shell cat rtl/files.f rtl/sim_models.f) model/frm_model.sv tests/unit/pause_tb.sv
 
 # Legal maps that bunch their slots: slots 0 to 14 of every lane at 300G, 0 to 9 at 200G
 MAP300 := +map0=fff07fff +map1=f07fff07 +map2=7ff
@@ -49,7 +49,7 @@ $(PAUSE_BUILD)/%/Vpause_tb: $(PAUSE_SOURCES)
 	mkdir -p $(PAUSE_BUILD)
 	$(PIN) $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(PAUSE_JOBS) \
 	  -GINSTANCES=$* --top-module pause_tb --Mdir $(PAUSE_BUILD)/$* -o Vpause_tb \
-	  -f rtl/files.f -f rtl/sim_models.f -y tests/unit/cells +libext+.sv tests/unit/pause_tb.sv \
+	  -f rtl/files.f -f rtl/sim_models.f -y tests/unit/cells +libext+.sv model/frm_model.sv tests/unit/pause_tb.sv \
 	  > $(PAUSE_BUILD)/build-$*.log 2>&1 || (tail -20 $(PAUSE_BUILD)/build-$*.log; exit 1)
 
 $(PAUSE_BUILD)/4-%.log: $(PAUSE_BUILD)/4/Vpause_tb

@@ -109,17 +109,12 @@ module pause_tb #(
     errors++;
   endfunction
 
-  // Slice stream: block m of the run is block m mod 956 of frame m / 956
+  // Slice stream as the reference model builds it: block m of the run is block m mod 956
+  // of frame m / 956, whose MFAS and OMFI count on from the frame number
   function automatic logic [127:0] slice_block(input int lane, input int index);
-    logic [31:0] number;
-    logic [127:0] block;
-    number = 32'(index);
-    block = {8'(lane), 24'h3C_A596, ~number, number, 32'h5A69_0F1E};
-    if (index % BLOCKS == 0) begin
-      block[47:0] = 48'h28_2828_F6F6_F6;
-      block[55:48] = 8'(index / BLOCKS);
-    end
-    return block;
+    int frame;
+    frame = index / BLOCKS;
+    return frm_model::lane_block(lane, frame, index % BLOCKS, frame % 256, frm_model::omfi_of(0, frame), -1);
   endfunction
 
   // Lanes with no idle word, the early ones skew words ahead of the rest
