@@ -64,7 +64,7 @@ Unit                         Domain   Count   Cells (est)  Flops
 ``frm_reorder``              core     1       2,000        512
 ``frm_slot_remover``         core     1       5,000        526
 ``frm_distributor``          core     1       1,000        123
-``frm_assembler``            core     INST.   4,500        2,336
+``frm_assembler``            core     INST.   4,500        2,080
 ``frm_frame_buffer``         core     INST.   (above)      544
 ``frm_gearbox``              core     INST.   5,000        1,780
 ``frm_interleaver``          core     1       1,500        511
@@ -72,8 +72,8 @@ Unit                         Domain   Count   Cells (est)  Flops
 ============================ ======== ======= ============ =========
 
 Cells and flops are per copy. The flops are counted from the RTL as
-elaborated, with the lane buffer's synchronizers, the assembler's 16-unit
-payload queue (2,048 flops) and the gearbox's 1,024-bit window included. The
+elaborated, with the lane buffer's synchronizers, the assembler's 14-unit
+payload queue (1,792 flops) and the gearbox's 1,024-bit window included. The
 cells are the estimates made before the RTL. With three instances they come to
 about 55,500 cells and 19,200 flops (16,400 of them on ``core_clk`` and about
 720 on each lane clock), and with four to about 65,000 cells and 23,600
@@ -282,7 +282,7 @@ The deskew issues a lockstep read when all four buffers hold a word and the
 distributor's ``credit_ok`` is 1. A slot walker runs three reads ahead of the
 deskew, so the distributor knows what the next two reads give each instance
 and registers the credit decision for the next read a cycle early. Each
-instance has 16 credits, one per unit of its payload queue. A read is debited
+instance has 14 credits, one per unit of its payload queue. A read is debited
 at once by the units it will deliver, and an assembler returns credit as it
 takes units out of its queue. A read that the deskew cancels on the way is
 refunded when its slot in the distributor's ledger comes due.
@@ -313,13 +313,12 @@ header or trailer write inside the run takes away two more units of drain,
 which brings the need to about 14. At line rate the lanes never pause, so
 every read that waits is a word of lane-buffer margin lost for good.
 
-Line rate needs a queue of 14 units. With 12 the front-end unit bench at line
+The queue therefore holds 14 units. With 12 the front-end unit bench at line
 rate waited for credit about once in 250 aligned cycles and slipped after
 roughly 11,000 cycles, and a cycle model gave the same for any loop length from
 3 to 8 cycles. With 14 neither ever waited. The top-level line-rate run
 measures over 4,000 cycles, which is too short to show the slip, so it checks
-the figure rather than the margin. The queue holds 16 units, because the
-request pauses below need two more.
+the figure rather than the margin.
 
 Request pauses
 --------------
@@ -374,9 +373,7 @@ A legal map can bunch its slots, and then the reads of a pause deliver more
 units than one per instance. The worst 300G case equips slots 0 to 14 of
 every lane, which gives runs of 15 reads of 4 units and up to 5 units more per
 instance than an even map. At 200G slots 0 to 9 of every lane give up to 10
-more. With W = 1 alone the bunched 300G map kept only 2 cycles of margin, so
-the queue grew by one unit per bank to Q = 16, which adds 2.7 cycles. The
-pause bench's sweeps of 40,000 cycles give these tolerances, at 48 words of
+more. The pause bench's sweeps of 40,000 cycles give these tolerances, at 48 words of
 skew unless noted:
 
 ==================================== ======== ========== ========== ==========
@@ -394,18 +391,17 @@ Case                                 Longest  W 8, Q 14  W 1, Q 14  W 1, Q 16
 
 A bunched map's tolerance depends on where the pauses fall in its slot cycle,
 so it moves by a cycle or two from one sweep to the next. Sweeps of 150,000
-cycles at 300G found 176 cycles for the bunched map with W = 1 and Q = 14, and
-179 and 184 cycles with Q = 16. The chosen W = 1 and Q = 16 therefore keep at
-least 5 cycles above the longest pause in every case, and 10 or more with
-every slot equipped. The figures are the same within a cycle for one early
-lane as for three, and in both builds. In the 800 ps grade a core
-cycle carries only 0.658 lane words, so the margin grows there. The two more
-units cost 256 flops and 16 clock gates per instance. Synthesis of the queue
-alone at 800 ps gives 4,069 cells and 861 um2 against 3,533 cells and
-751 um2 at 14 units, so about 1,640 cells and 330 um2 at three instances and
-2,180 cells and 440 um2 at four, with the distributor's wider credit counters
-adding about 30 cells. The credit counters grow from 4 to 5 bits, which adds
-one bit to the prepared credit checks.
+cycles at 300G found 176 cycles for the bunched map with W = 1 and Q = 14. We
+build W = 1 and Q = 14, which keeps 2 cycles above the longest pause for the
+bunched 300G map, 15 for the bunched 200G map and 7 or more with every slot
+equipped. The figures are the same within a cycle for one early lane as for
+three, and in both builds. In the 800 ps grade a core cycle carries only 0.658
+lane words, so the margin grows there.
+
+A queue of 16 units would add 2.7 cycles, but its 256 flops and 16 clock gates
+per instance (about 330 um2 at three instances and 440 um2 at four) put the
+starting utilization at 49.5% and 49.4%, outside the 48% target's one point,
+and the die of each build already sits at its area goal.
 
 FEC request path
 ----------------

@@ -416,7 +416,7 @@ module fuling_frm #(
 
   // Distribution to the instances. The distributor counts credit against the depth of the
   // assemblers' payload queues, so both must be built with the same depth.
-  localparam int QUEUE_UNITS = 16;
+  localparam int QUEUE_UNITS = 14;
 
   logic [INSTANCES-1:0][1:0]        unit_count;
   logic [INSTANCES-1:0][1:0][127:0] unit_data;

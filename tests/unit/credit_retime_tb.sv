@@ -4,7 +4,7 @@
 module credit_retime_tb;
 
   localparam int INSTANCES = 4;
-  localparam int QUEUE_UNITS = 16;
+  localparam int QUEUE_UNITS = 14;
 
   logic                                clk = 1'b0;
   logic                                rst = 1'b1;
