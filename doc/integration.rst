@@ -358,6 +358,11 @@ Bringing the block up, or back after any reset, runs as follows:
 The order in which the lanes come up does not matter, because the core discards lane words
 until all four have locked and deskewed.
 
+The host sends each slice as ITU-T G.709 defines it, every byte most significant bit first
+and the OMFI counting 0 to 19 in row 4 of the OPUC overhead, because the block locks to the
+FAS in that order and numbers the tributary slots from the OMFI (interface specification,
+Slice frame and Tributary slot of a payload block).
+
 Clock gates
 ===========
 

@@ -235,34 +235,47 @@ Each lane carries one OTUC slice. Once aligned, the stream is a sequence of
 slice frame holds 4 rows of 239 blocks (956 blocks). Block (r, c), with
 r = 0..3 and c = 0..238, is block number 239r + c of the frame.
 
+The host sends each byte most significant bit first (ITU-T G.709, clause 5,
+transmission order), and bit 0 of a lane word is the earliest on the line, so
+every overhead byte sits bit-reversed in its byte of the block. The table gives
+the values as they sit in the lane word:
+
 =============== ============================================================
 Block           Content
 =============== ============================================================
-(0, 0)          bytes 0..5 FAS (F6 F6 F6 28 28 28, byte 0 in bits [7:0]),
-                byte 6 MFAS, bytes 7..15 other overhead
-(1..3, 0)       other slice overhead
+(0, 0)          bytes 0..5 FAS, 6F 6F 6F 14 14 14 (F6 F6 F6 28 28 28 on the
+                line), byte 6 MFAS, bytes 7..15 other overhead
+(1, 0), (2, 0)  other slice overhead
+(3, 0)          byte 15 holds the OMFI in bits [127:123], its least
+                significant bit in bit 127, bytes 0..14 other overhead
 (r, 1..238)     payload block with index q = 238r + c - 1 (q = 0..951)
 =============== ============================================================
 
-The MFAS counts frames modulo 256. Overhead other than the FAS and MFAS passes
-through the block untouched and is not kept.
+The MFAS counts frames modulo 256. The OMFI is the OPUCn multiframe indicator
+(ITU-T G.709, OPUCn overhead, row 4 and column 16, bits 4 to 8 of the byte),
+which counts frames modulo 20 independently of the MFAS. As an example, MFAS
+0x35 arrives as byte 6 = 0xAC, and OMFI 6 as byte 15 = 0x60 when the three
+other bits of that byte are 0. Overhead other than the FAS, MFAS and OMFI
+passes through the block untouched and is not kept. Payload blocks are kept as
+they arrive.
 
 Tributary slot of a payload block
 ---------------------------------
 
 The 20 tributary slots of a slice repeat every 20 payload blocks, and the cycle
-runs on across rows and frames. A frame holds 952 = 47 x 20 + 12 payload
-blocks, so each frame starts 12 slots further on than the one before, and the
-start phase follows from the MFAS (m) alone:
+runs on across rows and frames. The slots are numbered in the OMFI multiframe.
+A frame holds 952 = 47 x 20 + 12 payload blocks, so each frame starts 12 slots
+further on than the one before, and the start phase of a frame follows from
+its OMFI (o):
 
-    phase = (12 x (m mod 5)) mod 20
+    phase = (12 x o) mod 20
 
     s = (phase + q) mod 20
 
 The five possible phases come in the order 0, 12, 4, 16, 8:
 
 ============ ======== ================= ==================== ===================
-m mod 5      phase    slot of q = 0     slot of q = 951      next frame begins at
+o mod 5      phase    slot of q = 0     slot of q = 951      next frame begins at
 ============ ======== ================= ==================== ===================
 0            0        0                 11                   12
 1            12       12                3                    4
@@ -271,10 +284,10 @@ m mod 5      phase    slot of q = 0     slot of q = 951      next frame begins a
 4            8        8                 19                   0
 ============ ======== ================= ==================== ===================
 
-Note that 256 is not a multiple of 5. Frame 255 has phase 0 and frame 0 after
-the wrap also starts at phase 0, so the cycle restarts there, and the host
-follows the same formula. As an example, block (2, 17) of the frame with
-m = 7 has q = 492 and phase 4, which gives slot 16.
+The OMFI of a frame arrives in row 3, after most of its payload, so the core
+reads it once while it aligns and then steps the phase by 12 at every frame.
+As an example, block (2, 17) of the frame with o = 7 has q = 492 and phase 4,
+which gives slot 16.
 
 The slot map has 80 bits. Global slot g = 20k + s names slot s of logical lane
 k (k = 0..3), and bit g = 1 means that the slot is equipped and kept.
@@ -335,7 +348,8 @@ states:
 ========== ===================================================================
 State      Behaviour
 ========== ===================================================================
-DISCARD    Any lane is not locked, or a buffer is in its reset handshake.
+DISCARD    Any lane is not locked, or a buffer is in its reset handshake, or
+           fewer than 31 cycles have passed since a hold restart (below).
            Every non-empty buffer is read and the words are dropped.
 HUNT       All four lanes are locked and no buffer is in its handshake. Each
            lane reads ahead on its own and drops words up to a marker of the
@@ -344,18 +358,30 @@ ALIGNED    All four lanes hold a marker of the target. Lockstep reads from the
            held markers on.
 ========== ===================================================================
 
-The target is the MFAS of the first marker that the hunt reads on any lane.
-If that marker comes within the first 64 words of lane 0, its frame may
-already have passed on another lane, so the target is the next multiframe
-instead. The hunt starts again from DISCARD, without counting an error, when
-two lanes return different first markers in the same cycle, when a lane reads
-a marker newer than the target (a modulo-256 difference of 1 to 127), or when
-a lane has held its marker for 54 words while another lane still hunts.
+The target is the multiframe after the first marker that the hunt reads on any
+lane (the lowest lane's, if several arrive in one cycle). The target's markers
+come at least 956 - 48 words after that marker on every lane, so none can have
+passed before the hunt began. The lane of the first marker reads on through
+its frame and takes the OMFI (o) from block (3, 0), which gives the target's
+phase, (12 x (o + 1)) mod 20.
+
+The hunt starts again from DISCARD, without counting an error, in three cases:
+
+* two lanes return first markers with different MFAS in the same cycle
+* a lane reads a marker whose MFAS is neither the target nor the one before it
+  (a corrupt first marker would otherwise set a target that no lane reaches
+  for many frames)
+* a lane holds 53 words from its marker on while another lane still hunts
+  (a hold restart)
 
 The block tolerates up to 48 words of skew between the lanes (about 58 ns).
-The other 16 words of each buffer cover the pointer crossings, the read
-pipeline and short-term rate differences. Alignment follows one to two slice
-frames after the last lane locks, one in the common case.
+A held lane counts the words behind its marker as the core sees them arrive.
+With 48 words of skew it holds 51 when the last lane finds the target, and a
+hold restart at 53 frees its first word before the lane's writer sees more than
+61 of the 64. The 31 cycles of DISCARD after a hold restart drain the held
+lanes enough that the next hunt, which frees nothing in its first few cycles,
+cannot fill them. Alignment follows one to two slice frames after the last
+lane locks, one in the common case.
 
 In ALIGNED a lockstep read takes one word from each lane. It happens in a cycle
 in which all four buffers hold a word and every active instance has room for
