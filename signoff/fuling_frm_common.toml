@@ -80,10 +80,3 @@ name = ["shift_core", "shift_lane0", "shift_lane1", "shift_lane2", "shift_lane3"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
-
-# Bench runs beyond the twelve of the design description, counted by coverage and mutants
-[[extra_bench]]
-top = "fuling_frm_tb"
-files = ["model/frm_model.sv", "tb/frm_lane_source.sv", "tb/frm_cfg_master.sv", "tb/frm_fec_checker.sv", "tb/fuling_frm_tb.sv"]
-inc = ["tb"]
-plusargs = ["+test=byte_order", "+test=omfi_slots", "+test=hunt_hold", "+test=first_mfas", "+test=bursts"]

@@ -5,6 +5,8 @@
 BENCH_DIR ?= build/bench
 BENCH_CPUS ?= 0-3
 BENCH_PERIOD_NS ?= 0.914
+# The last five also run as later phases of floor, 300g, lane_reset and marker_loss, which
+# sign-off runs; on their own they are quicker to repeat
 BENCH_TESTS ?= workload line_rate floor 200g 300g core_reset lane_reset changes config marker_loss slip meeting byte_order omfi_slots hunt_hold first_mfas bursts
 BENCH_RTL ?= -f rtl/sim_models.f -f rtl/files.f
 BENCH_CELL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
