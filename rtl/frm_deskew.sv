@@ -45,15 +45,23 @@ module frm_deskew (
   // Block (3, 0) carries the OMFI in byte 15
   localparam logic [9:0]  OMFI_POSITION = 10'd717;
 
+  // Words read on the first marker's lane from that marker. Markers of another frame show
+  // up on the other lanes only within the skew, read-ahead and backlog of a frame start, so
+  // outside these windows a marker that is not of the target is taken for payload.
+  localparam logic [9:0]  EARLY_WORDS   = 10'd128;
+  localparam logic [9:0]  LATE_WORDS    = 10'd908;
+
   // A held lane reads on from its marker without freeing anything, so its reads count the
   // words it holds. The limit lets it wait for 48 words of skew, and a restart at the limit
   // frees its first word before the writer fills the 64.
   localparam logic [5:0]  HOLD_LIMIT    = 6'd53;
 
-  // DISCARD after a hold restart lasts at least this long. A hunt frees its words only a
-  // cycle after they return, so it starts with a gap of about five cycles in which nothing
-  // is freed, and a lane that comes full from a hold must first drain below that (about
-  // 0.25 words a cycle at the nominal clocks).
+  // DISCARD after a deskew error, or after a hunt restart while a lane holds its marker,
+  // lasts at least this long. A hunt frees its words only a cycle after they return, so it
+  // starts with a gap of about five cycles in which nothing is freed, and a lane that comes
+  // nearly full from a hold or from lockstep reads must first drain below that (about 0.25
+  // words a cycle at the nominal clocks). A restart with every lane hunting keeps the single
+  // cycle, because hunting lanes free what they pass and the next markers may be near.
   localparam logic [4:0]  DISCARD_CYCLES = 5'd31;
 
   typedef enum logic [1:0] {
@@ -97,6 +105,7 @@ module frm_deskew (
   logic [3:0]  back_target;
   logic [3:0]  back_stray;
   logic        back_first;
+  logic        back_next;
   logic [3:0]  seeking;
   logic [3:0]  marker_back;
   logic [3:0]  found;
@@ -119,9 +128,12 @@ module frm_deskew (
   logic        target_ready;
   logic        first_mismatch;
   logic        stray_marker;
+  logic        next_missed;
   logic [1:0]  omfi_lane;
   logic [9:0]  omfi_count;
+  logic        stray_window;
   logic        omfi_valid;
+  logic        omfi_fault;
   logic [4:0]  omfi;
   logic [3:0][5:0] hold_words;
   logic        hold_over;
@@ -189,10 +201,12 @@ module frm_deskew (
     for (int k = 0; k < 4; k++) begin
       back_marker[k] <= marker[k];
       back_mfas[k] <= line_byte(rd_data[k][55:48]);
-      back_stray[k] <= target_valid && (line_byte(rd_data[k][55:48]) != target_mfas)
+      back_stray[k] <= target_valid && stray_window && (2'(k) != omfi_lane)
+                    && (line_byte(rd_data[k][55:48]) != target_mfas)
                     && (line_byte(rd_data[k][55:48]) != passed_mfas);
     end
     back_first <= !target_valid;
+    back_next <= target_valid && arriving[omfi_lane] && (omfi_count == LAST_POSITION + 10'd1);
   end
 
   assign marker_back = back & back_marker & seeking;
@@ -252,22 +266,34 @@ module frm_deskew (
   end
 
   // The lane of the first marker reads on through its frame and picks up the OMFI on the
-  // way, which gives the slot phase of the target long before any lane holds it.
+  // way, which gives the slot phase of the target long before any lane holds it. Its count
+  // also opens and closes the windows for stray markers.
   always_ff @(posedge clk) begin
     if (rst || mode != HUNT) begin
       omfi_lane <= 2'd0;
       omfi_count <= 10'd0;
+      stray_window <= 1'b1;
       omfi_valid <= 1'b0;
+      omfi_fault <= 1'b0;
       target_ready <= 1'b0;
     end else begin
       if (!target_valid && (|arriving_marker)) begin
         omfi_lane <= first_lane;
         omfi_count <= 10'd1;
-      end else if (target_valid && !omfi_valid && arriving[omfi_lane]) begin
+      end else if (target_valid && arriving[omfi_lane]) begin
         omfi_count <= omfi_count + 10'd1;
-        omfi_valid <= omfi_count == OMFI_POSITION;
+        if (omfi_count == EARLY_WORDS - 10'd1) begin
+          stray_window <= 1'b0;
+        end
+        if (omfi_count == LATE_WORDS - 10'd1) begin
+          stray_window <= 1'b1;
+        end
+        if (omfi_count == OMFI_POSITION) begin
+          omfi_valid <= 1'b1;
+        end
       end
-      target_ready <= omfi_valid;
+      omfi_fault <= omfi_valid && (omfi >= 5'd20);
+      target_ready <= omfi_valid && (omfi < 5'd20);
     end
   end
 
@@ -278,8 +304,9 @@ module frm_deskew (
     target_phase <= phase_after(omfi);
   end
 
-  // Markers of the first cycle must agree, and every later marker must be of the target or
-  // of the frame before it. Any other means a wrong target (a bad first marker), which
+  // Markers of the first cycle must agree. The first marker's lane must meet the target
+  // exactly one frame on, and every other lane's marker in a window must be of the target
+  // or of the frame before it. Any other means a wrong target (a bad first marker), which
   // no lane might ever reach.
   always_comb begin
     first_mismatch = 1'b0;
@@ -291,6 +318,7 @@ module frm_deskew (
   end
 
   assign stray_marker = |(marker_back & back_stray);
+  assign next_missed = back_next && !back_target[omfi_lane];
 
   // Words held past each marker
   always_ff @(posedge clk) begin
@@ -319,7 +347,7 @@ module frm_deskew (
   // Lanes that disagree on the multiframe restart the hunt, and so does a hold past the
   // skew. The hold limit acts in the cycle it is reached, because every cycle there is
   // another word in the held lane.
-  assign hunt_fault = (mode == HUNT) && (first_mismatch || stray_marker);
+  assign hunt_fault = (mode == HUNT) && (first_mismatch || stray_marker || next_missed || omfi_fault);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -363,7 +391,7 @@ module frm_deskew (
   always_ff @(posedge clk) begin
     if (rst) begin
       discard_count <= DISCARD_CYCLES;
-    end else if (mode == HUNT && hold_over) begin
+    end else if (error_seen || (mode == HUNT && (hold_over || (hunt_fault_seen && (|held))))) begin
       discard_count <= 5'd0;
     end else if (discard_count != DISCARD_CYCLES) begin
       discard_count <= discard_count + 5'd1;

@@ -22,7 +22,7 @@ FRONTEND_SOURCES := $(FRONTEND_RTL) $(FRONTEND_MODELS) tests/unit/frontend_tb.sv
 # Builds: instances and payload queue depth
 BUILDS := 4-12 3-12 4-14 4-16 3-16
 
-RUNS_4-12 := basic phases skew map200 marker hold lane_reset bad_first
+RUNS_4-12 := basic phases skew map200 marker hold lane_reset bad_first first_next omfi_range false_fas stray_fill
 RUNS_3-12 := basic phases map200
 RUNS_4-14 := line_rate
 RUNS_4-16 := basic line_rate

@@ -27,6 +27,17 @@ module frontend_tb;
   int          restart_every = 0;
   int          lane_reset_cycle = -1;
   int          bad_first_mfas = -1;
+  int          first_mfas_step = 0;
+  int          reset_lane = 2;
+  int          realign_frames = 2;
+  int          bad_omfi_frame = -1;
+  int          fake_lane = -1;
+  int          fake_position = 0;
+  int          mfas_error_frame = -1;
+  int          mfas_error_lane = 3;
+  int          idle_last = -1;
+  int          expected_errors = -1;
+  int          peak_limit = 64;
   int          relock_cycle = -1;
   int          realign_cycle = -1;
   bit          assembler_like = 1'b0;
@@ -66,6 +77,10 @@ module frontend_tb;
     value = {40'h5EED00_0000, 8'(lane), 8'(frame * 7 + position), mfas, 32'(frame), 16'(position), 8'(lane), 8'h5A};
     if (position == 717) begin
       value[127:120] = {<<{omfi_of(frame)}};
+    end
+    // A client's own FAS in the payload, at the same place every frame
+    if (lane == fake_lane && position == fake_position) begin
+      value[55:0] = {8'h01, FAS};
     end
     return value;
   endfunction
@@ -139,10 +154,10 @@ module frontend_tb;
         corrupt_frame = 3;
         run_cycles = 9000;
       end
-      // Lane 0 misses the marker that the next hunt targets, so the others hold theirs
-      // until the hold limit starts the hunt again
+      // Lane 2, the last to reach its markers, misses the one that the next hunt targets, so
+      // the others hold theirs until the hold limit starts the hunt again
       "hold": begin
-        corrupt_lane = 0;
+        corrupt_lane = 2;
         corrupt_frame = 3;
         corrupt_again = 5;
         run_cycles = 14000;
@@ -158,6 +173,43 @@ module frontend_tb;
         lane_reset_cycle = 4000;
         bad_first_mfas = 48;
         run_cycles = 11000;
+      end
+      // Lanes 1 to 3 lead lane 0, whose lock marker, the first that the hunt reads, reads one
+      // frame late. Its next marker then looks like the one before the target.
+      "first_next": begin
+        skew = '{20, 0, 0, 0};
+        reset_lane = 0;
+        lane_reset_cycle = 4000;
+        first_mfas_step = 1;
+        realign_frames = 3;
+        expected_errors = 0;
+        run_cycles = 11000;
+      end
+      // The first frame of the hunt carries an OMFI out of range
+      "omfi_range": begin
+        lane_reset_cycle = 4000;
+        expected_errors = 0;
+        run_cycles = 11000;
+      end
+      // A payload block of lane 1 carries the FAS in every frame
+      "false_fas": begin
+        fake_lane = 1;
+        fake_position = 500;
+        expected_errors = 0;
+        run_cycles = 9000;
+      end
+      // Lane 3 trails by 48 words, and after a deskew error its target marker carries a
+      // wrong MFAS while the other lanes hold theirs
+      "stray_fill": begin
+        skew = '{0, 0, 0, 48};
+        lock_wait = '{100, 300, 200, 900};
+        corrupt_lane = 0;
+        corrupt_frame = 3;
+        mfas_error_frame = 5;
+        idle_last = 6;
+        expected_errors = 1;
+        peak_limit = 61;
+        run_cycles = 12000;
       end
       default: begin
         $display("BENCH FAIL unknown test %s", test);
@@ -222,6 +274,13 @@ module frontend_tb;
           && index % FRAME_WORDS == 0 && k == corrupt_lane) begin
         word[7:0] = 8'hF7;
       end
+      if (index / FRAME_WORDS == mfas_error_frame && index % FRAME_WORDS == 0 && k == mfas_error_lane) begin
+        word[55:48] = word[55:48] ^ 8'h10;
+      end
+      // Out of range, and read as the wrong phase where 20 is dropped
+      if (index / FRAME_WORDS == bad_omfi_frame && index % FRAME_WORDS == 717) begin
+        word[127:120] = {<<{8'(20 + (int'(omfi_of(bad_omfi_frame)) + 1) % 5)}};
+      end
       wr_data[k] <= word;
       wr_en[k] <= 1'b0;
       if (lane_rst[k]) begin
@@ -230,10 +289,16 @@ module frontend_tb;
       end else begin
         seen <= seen + 1;
         if (wr_locked[k] || (seen >= lock_wait[k] && word[47:0] == FAS)) begin
-          if (!wr_locked[k] && k == 2 && lane_reset_cycle >= 0 && cycle > lane_reset_cycle) begin
+          if (!wr_locked[k] && k == reset_lane && lane_reset_cycle >= 0 && cycle > lane_reset_cycle) begin
             relock_cycle = cycle;
+            if (test == "omfi_range") begin
+              bad_omfi_frame = index / FRAME_WORDS;
+            end
             if (bad_first_mfas >= 0) begin
               word[55:48] = {<<{8'(bad_first_mfas)}};
+              wr_data[k] <= word;
+            end else if (first_mfas_step != 0) begin
+              word[55:48] = {<<{8'(start_mfas + index / FRAME_WORDS + first_mfas_step)}};
               wr_data[k] <= word;
             end
           end
@@ -515,9 +580,9 @@ module frontend_tb;
       rst <= 1'b0;
     end
     if (cycle == lane_reset_cycle) begin
-      lane_rst[2] <= 1'b1;
+      lane_rst[reset_lane] <= 1'b1;
     end else if (cycle == lane_reset_cycle + 30) begin
-      lane_rst[2] <= 1'b0;
+      lane_rst[reset_lane] <= 1'b0;
     end
   end
 
@@ -531,7 +596,8 @@ module frontend_tb;
       wanted = units_in_frame(frame);
       // The hunt after a failed frame start targets the frame after the next marker
       if (frame == corrupt_frame || frame == corrupt_frame + 1
-          || (corrupt_again >= 0 && frame >= corrupt_again && frame <= corrupt_again + 1)) begin
+          || (corrupt_again >= 0 && frame >= corrupt_again && frame <= corrupt_again + 1)
+          || (corrupt_frame >= 0 && frame >= corrupt_frame && frame <= idle_last)) begin
         wanted = 0;
       end else if (restart_every == 0 && lane_reset_cycle < 0 && wanted != 0) begin
         full_frames++;
@@ -562,18 +628,30 @@ module frontend_tb;
     // One to two frames of 956 words after the lock, with the lane and crossing pipelines
     if (relock_cycle >= 0) begin
       $display("FIGURE realign_cycles %0d", realign_cycle - relock_cycle);
-      if (realign_cycle < 0 || realign_cycle - relock_cycle > (2 * FRAME_WORDS * rx_period[2]) / CORE_PERIOD + 100) begin
+      if (realign_cycle < 0
+          || realign_cycle - relock_cycle > (realign_frames * FRAME_WORDS * rx_period[reset_lane]) / CORE_PERIOD + 100) begin
         $display("BENCH ERROR aligned %0d cycles after the lock at cycle %0d", realign_cycle - relock_cycle, relock_cycle);
         errors++;
       end
     end
-    if ((test == "lane_reset" || test == "bad_first") && alignments < 2) begin
+    if (lane_reset_cycle >= 0 && alignments < 2) begin
       $display("BENCH ERROR no realignment after the lane reset");
       errors++;
     end
     if ((test == "marker" || test == "hold") && deskew_errors != 1) begin
       $display("BENCH ERROR %0d deskew errors, expected one", deskew_errors);
       errors++;
+    end
+    if (expected_errors >= 0 && deskew_errors != expected_errors) begin
+      $display("BENCH ERROR %0d deskew errors, expected %0d", deskew_errors, expected_errors);
+      errors++;
+    end
+    // A hunt restart with the held lanes nearly full must leave them room
+    for (int k = 0; k < 4; k++) begin
+      if (peak_words[k] > peak_limit) begin
+        $display("BENCH ERROR lane %0d held %0d words, at most %0d allowed", k, peak_words[k], peak_limit);
+        errors++;
+      end
     end
     if (slips != 0) begin
       $display("BENCH ERROR %0d slips", slips);
