@@ -391,3 +391,100 @@ figures of run 11.
      - the fast grade's sign-off slack, which passes at SS and FF on every
        endpoint with ``request_word`` still gated (run records, Run 13 and
        Run 14)
+
+Release 2.1 front end and storage
+=================================
+
+Release 2.1 reads the overhead bytes in line order, numbers the tributary
+slots from the OMFI, changes the deskew's hunt rules and takes the frame
+buffers down to a low watermark of 1. A reviewer who had no part in it had only
+the requirements, the plan and the interface specification, and worked the
+cases below through the stated rules. V1, V2 and V5 changed the RTL and the
+specification, and the rest the documents alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - Lanes 1 to 3 lead lane 0 by 20 words, so the hunt's first marker is
+       lane 0's frame 0x34, whose MFAS reads 0x35 through a bit error. The
+       target becomes 0x36, lane 0 takes the OMFI of frame 0x34, and its
+       next marker (0x35) passes as the one before the target. All lanes
+       align on 0x36 with the phase 12 slots off, and nothing is counted.
+       An OMFI of 20 to 31 had no stated outcome.
+     - serious
+     - Word 956 of the first marker's lane must be a marker of the target,
+       and an OMFI of 20 or more restarts the hunt. A bit error in the OMFI
+       byte itself still misnumbers the slots until the next realignment,
+       because the OMFI is read once per alignment and no alarm may be
+       added (interface specification, Deskew).
+     - unit bench runs ``first_next`` and ``omfi_range``
+       (``tests/unit/frontend.mk``)
+   * - V2
+     - A payload block can carry 6F 6F 6F 14 14 14 in bytes 0 to 5, for
+       example a mapped client's own FAS, which can recur at the same place
+       in every frame. A hunt that restarts on every marker that is neither
+       of the target nor of the frame before would then restart for good.
+     - serious
+     - Such a marker restarts the hunt only in the two windows in which a
+       real marker of another frame can arrive, the first 128 words read on
+       the first marker's lane and from word 908 on. A false marker that
+       carries the target's MFAS is held and caught by the frame-start
+       check as before. A false marker within those windows on another
+       lane still restarts the hunt.
+     - unit bench run ``false_fas``
+   * - V3
+     - By the plan's formula the bunched 300G map (slots 0 to 14 of every
+       lane) tolerates 174.7 cycles of pause against the contract's 174,
+       less than the formula's accuracy. The measured minimum fell from
+       178 to 176 cycles as the sweeps grew longer.
+     - moderate
+     - None in the design. A 16-unit queue would add 2.7 cycles but takes
+       the starting utilization over its target in dies that sit at their
+       area goals (plan, Request pauses). The plan gives the formula's and
+       the sweeps' figures.
+     - ``tests/unit/pause.mk`` runs at the longest pause and 4 cycles
+       beyond it with the bunched map
+   * - V4
+     - Idle cycles on the late lane were not counted in the skew. Two idle
+       cycles just before the late lane's target marker take a held lane
+       from 51 to 53 words, which is a hold restart.
+     - moderate
+     - The skew counts idle cycles: it is the difference between two
+       lanes' positions in their streams at one instant (interface
+       specification, Deskew).
+     - none. The bench's runs with idle words (``300g``, ``marker_loss``)
+       stay well under 48 words of skew
+   * - V5
+     - Only a hold restart gave 31 cycles of DISCARD. A stray marker on
+       the late lane with the early lanes 48 words ahead, or a deskew error
+       in the resume after a long pause, entered DISCARD with lanes nearly
+       as full.
+     - moderate
+     - Every deskew error, and every restart of the hunt while a lane holds
+       its marker, is followed by at least 31 cycles of DISCARD. A restart
+       while every lane still hunts keeps one cycle, because a hunting lane
+       frees every word that it passes, and 31 cycles there would drop the
+       next markers and cost a frame.
+     - unit bench run ``stray_fill``
+   * - V6
+     - The floor held again only after the first data answer, so an
+       encoder that sent nothing after a restart kept the contract while
+       the core realigned and the lanes slipped.
+     - moderate
+     - The floor also holds in every window that begins at D + 1,000 or
+       later (interface specification, Request contract).
+     - none; the bench's encoder requests from the first allowed edge
+   * - V7
+     - The target was named a multiframe, and the OMFI and the byte offset
+       shared the symbol o.
+     - minor
+     - The target is the frame after the first marker, MFAS (m + 1) mod
+       256, and the OMFI is t.
+     - none

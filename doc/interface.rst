@@ -266,16 +266,16 @@ The 20 tributary slots of a slice repeat every 20 payload blocks, and the cycle
 runs on across rows and frames. The slots are numbered in the OMFI multiframe.
 A frame holds 952 = 47 x 20 + 12 payload blocks, so each frame starts 12 slots
 further on than the one before, and the start phase of a frame follows from
-its OMFI (o):
+its OMFI (t):
 
-    phase = (12 x o) mod 20
+    phase = (12 x t) mod 20
 
     s = (phase + q) mod 20
 
 The five possible phases come in the order 0, 12, 4, 16, 8:
 
 ============ ======== ================= ==================== ===================
-o mod 5      phase    slot of q = 0     slot of q = 951      next frame begins at
+t mod 5      phase    slot of q = 0     slot of q = 951      next frame begins at
 ============ ======== ================= ==================== ===================
 0            0        0                 11                   12
 1            12       12                3                    4
@@ -286,7 +286,7 @@ o mod 5      phase    slot of q = 0     slot of q = 951      next frame begins a
 
 The OMFI of a frame arrives in row 3, after most of its payload, so the core
 reads it once while it aligns and then steps the phase by 12 at every frame.
-As an example, block (2, 17) of the frame with o = 7 has q = 492 and phase 4,
+As an example, block (2, 17) of the frame with t = 7 has q = 492 and phase 4,
 which gives slot 16.
 
 The slot map has 80 bits. Global slot g = 20k + s names slot s of logical lane
@@ -349,39 +349,54 @@ states:
 State      Behaviour
 ========== ===================================================================
 DISCARD    Any lane is not locked, or a buffer is in its reset handshake, or
-           fewer than 31 cycles have passed since a hold restart (below).
-           Every non-empty buffer is read and the words are dropped.
+           fewer than 31 cycles have passed since a deskew error or since a
+           restart of the hunt while a lane held its marker (below). Every
+           non-empty buffer is read and the words are dropped.
 HUNT       All four lanes are locked and no buffer is in its handshake. Each
            lane reads ahead on its own and drops words up to a marker of the
-           target multiframe, which it then keeps at the head of its buffer.
+           target, which it then keeps at the head of its buffer.
 ALIGNED    All four lanes hold a marker of the target. Lockstep reads from the
            held markers on.
 ========== ===================================================================
 
-The target is the multiframe after the first marker that the hunt reads on any
-lane (the lowest lane's, if several arrive in one cycle). The target's markers
-come at least 956 - 48 words after that marker on every lane, so none can have
-passed before the hunt began. The lane of the first marker reads on through
-its frame and takes the OMFI (o) from block (3, 0), which gives the target's
-phase, (12 x (o + 1)) mod 20.
+A word is a marker when its bytes 0 to 5 hold the FAS. The hunt's first marker
+is the first that it reads on any lane (the lowest physical lane's, if several
+arrive in one cycle), with MFAS m. The target is the next frame, MFAS
+(m + 1) mod 256, whose markers come at least 956 - 48 words after the first
+marker on every lane, so none can have passed before the hunt began. The lane
+of the first marker counts the words that it reads from that marker on. It
+takes the OMFI (t) at word 717, in block (3, 0), which gives the target's
+phase, (12 x (t + 1)) mod 20, and its word 956 must be a marker of the target.
 
-The hunt starts again from DISCARD, without counting an error, in three cases:
+The hunt starts again from DISCARD, without counting an error, in these cases:
 
 * two lanes return first markers with different MFAS in the same cycle
-* a lane reads a marker whose MFAS is neither the target nor the one before it
-  (a corrupt first marker would otherwise set a target that no lane reaches
-  for many frames)
+* word 956 of the first marker's lane is not a marker of the target
+* the OMFI at word 717 is 20 or more
+* another lane reads a marker whose MFAS is neither the target nor m, while
+  the first marker's lane is within its first 128 words or past word 907
 * a lane holds 53 words from its marker on while another lane still hunts
   (a hold restart)
 
+Other markers that a hunt reads are taken as payload, because a payload block
+may carry the FAS pattern. Such a block that also carries the target's MFAS is
+held like a marker, and the frame-start check in ALIGNED then counts a deskew
+error. The OMFI is read once for each alignment, so an error in that one byte
+misnumbers the slots until the next realignment.
+
 The block tolerates up to 48 words of skew between the lanes (about 58 ns).
-A held lane counts the words behind its marker as the core sees them arrive.
-With 48 words of skew it holds 51 when the last lane finds the target, and a
-hold restart at 53 frees its first word before the lane's writer sees more than
-61 of the 64. The 31 cycles of DISCARD after a hold restart drain the held
-lanes enough that the next hunt, which frees nothing in its first few cycles,
-cannot fill them. Alignment follows one to two slice frames after the last
-lane locks, one in the common case.
+Skew is the difference between two lanes' positions in their streams at one
+instant, so idle cycles on a lane add to its lag. A held lane counts the words
+behind its marker as the core sees them arrive. With 48 words of skew it holds
+51 when the last lane finds the target, and a hold restart at 53 frees its
+first word before the lane's writer sees more than 61 of the 64. The 31 cycles
+of DISCARD drain the lanes that held, so that the next hunt, which frees
+nothing in its first few cycles, cannot fill them. A restart while every lane
+still hunts is followed by one cycle of DISCARD, since a hunting lane frees
+every word that it passes. Alignment follows one to two slice frames after the
+last lane locks, one in the common case. After a deskew error at frame f the
+lanes align at frame f + 2, and a corrupt MFAS in the first marker can cost one
+frame more.
 
 In ALIGNED a lockstep read takes one word from each lane. It happens in a cycle
 in which all four buffers hold a word and every active instance has room for
@@ -576,7 +591,9 @@ Between floor and ceiling the instances absorb the difference with pad. The
 floor need not hold across a core reset or a datapath restart, because the core
 discards lane words until it has realigned. It holds again in every 1,000-cycle
 window that begins after the first data answer that follows the reset or
-restart.
+restart, and in every window that begins at D + 1,000 or later (D as in
+Datapath restart), because the core can realign and pass payload from
+D + 1,208 on.
 
 Because the floor is counted over 1,000 cycles, the encoder may send its
 requests in bursts at the ceiling and then pause. The longest pause that the

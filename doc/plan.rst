@@ -801,20 +801,20 @@ request against exactly 7 cycles and the filler before the first data.
      - rxclk at the ``core_clk`` period, 300G, slots 0 to 9 of every lane, requests at the ceiling
      - ``accepted_bits_per_cycle``, every kept block recovered, a single alignment
    * - floor
-     - every rxclk + 100 ppm, lanes at distinct bit offsets off the byte boundary, false alignment patterns in the payload, every slot equipped, requests at the floor
-     - no slip, payload
+     - every rxclk + 100 ppm, lanes at distinct bit offsets off the byte boundary, false alignment patterns in the payload, every slot equipped, requests at the floor, then requests in bursts at the ceiling with the longest pauses that the floor allows, at 47 and 48 words of skew with one or three lanes early
+     - no slip, payload, every 1,000-cycle window at the floor and no request above the ceiling
    * - 200g
      - lanes permuted and skewed by up to 40 words, bit offsets off the byte boundary, slots 0 to 9 of every lane
      - payload, pad flags and counts, the exact block at which each lane locks
    * - 300g
-     - lanes permuted and skewed, idle lane words, response stalls on the configuration stream
-     - payload, pad flags and counts, the exact block at which each lane locks
+     - lanes permuted and skewed, idle lane words, response stalls on the configuration stream, then a map of lanes 0 and 1 whole and slots 0 to 9 of lanes 2 and 3 with the OMFI one phase off the MFAS, across an MFAS wrap
+     - payload, pad flags and counts, the exact block at which each lane locks, the slots counted in the OMFI multiframe
    * - core_reset
      - core reset in mid-traffic during a configuration write
      - no transfer after edge A + 1, request at edge 3, filler until edge 23, register reset values, realignment
    * - lane_reset
-     - each lane reset alone in mid-traffic, lane 2 with its clock stopped, every lane released with a marker at its edge 3
-     - answers without a break, STATUS, lock one frame after release, realignment
+     - each lane reset alone in mid-traffic, lane 2 with its clock stopped, every lane released with a marker at its edge 3, then lanes skewed by 4, 16, 26 and 0 words with lane 2's lock marker carrying a wrong MFAS, then four clean lanes at bit shifts 7, 7, 4 and 5
+     - answers without a break, STATUS, lock one frame after release, realignment within two frames of the lock, lock within 9,080 words
    * - changes
      - modulation, slot-map and lane-map changes through restarts, one restart written twice, restarts timed so that the buffer handshake ends just before the next markers, an MFAS wrap
      - restart rule, stricter ceiling, the new streams
@@ -822,8 +822,8 @@ request against exactly 7 cycles and the filler before the first data.
      - register map, error statuses, one request at a time, response stalls, requests above the ceiling, a sticky bit set and cleared together
      - register values, the concurrent-request rules, underrun
    * - marker_loss
-     - markers corrupted on every lane, three in a row on two lanes and two in a row on the others, then the reverse
-     - each LOSS_COUNT exactly, DESKEW_ERRORS, STICKY, realignment, counter clear
+     - markers corrupted on every lane, three in a row on two lanes and two in a row on the others, then the reverse, then lane 0's FAS corrupted in two consecutive frames and in frames two apart at + 100 ppm
+     - each LOSS_COUNT exactly, DESKEW_ERRORS, STICKY, realignment, counter clear, no slip and no loss of lock after the corrupt markers
    * - slip
      - three lanes filled to exactly 64 words at every read-pointer phase, then lanes 1 and 3 far faster than the core drains, requests at the floor
      - no slip at 64 words, SLIP_COUNT, STICKY, realignment
