@@ -367,7 +367,7 @@ so we took W down to 1, the least that still pads. Pad is written at 128 bits a 
 bits a cycle that the ceiling takes, so the gearbox window sees no difference
 (60 to 68 bytes of slack at every extraction at W = 1 and at W = 8 alike, in
 every modulation, from the first request after a reset or restart). With
-W = 1 and Q = 14, A = 138.0 units and P = 182 cycles.
+W = 1 and Q = 14, A = 138.0 units and P = 181 cycles.
 
 A legal map can bunch its slots, and then the reads of a pause deliver more
 units than one per instance. The worst 300G case equips slots 0 to 14 of
@@ -393,7 +393,8 @@ A bunched map's tolerance depends on where the pauses fall in its slot cycle,
 so it moves by a cycle or two from one sweep to the next. Sweeps of 150,000
 cycles at 300G found 176 cycles for the bunched map with W = 1 and Q = 14. We
 build W = 1 and Q = 14, which keeps 2 cycles above the longest pause for the
-bunched 300G map, 15 for the bunched 200G map and 7 or more with every slot
+bunched 300G map in the sweeps, where the formula with its 5 more units gives
+only 174.7 cycles, 15 for the bunched 200G map and 7 or more with every slot
 equipped. The figures are the same within a cycle for one early lane as for
 three, and in both builds. In the 800 ps grade a core cycle carries only 0.658
 lane words, so the margin grows there.

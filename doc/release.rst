@@ -2,6 +2,55 @@
 Fuling-FRM release notes
 ========================
 
+Release 2.1
+===========
+
+Release 2.1 mends five defects of 2.0 at the lane and encoder ports. Each lost or corrupted
+payload with a standard host or with a request pattern inside the contract. All five change
+the RTL, so both builds are laid out again (run 35) and all three levels are signed off again.
+The ports, registers, pins, outlines and constraints are those of 2.0.
+
+=====================================  ==========================================  ==============================
+defect in 2.0                          mend                                        bench run that checks it
+=====================================  ==========================================  ==============================
+overhead bytes were read least         the receiver and the deskew read the FAS,   every run (the lane source
+significant bit first, so no lane      MFAS and OMFI in line order, most           sends G.709 order), and
+locked to a standard G.709 host        significant bit first                       ``lane_reset`` at four bit
+                                                                                   shifts
+tributary slots were numbered from     the hunt reads the OMFI of the frame        ``300g`` with a map of lanes
+the MFAS and restarted at its wrap     before the target and the phase steps by    0 and 1 whole and slots 0 to
+                                       12 every frame                              9 of lanes 2 and 3
+a hunt restart after the 54-word       a held lane counts its own words, the       ``marker_loss`` with two
+hold let the held lanes slip           hold restart comes at 53 and is followed    corrupt markers in a row on
+                                       by 31 cycles of DISCARD                     lane 0
+one wrong MFAS in the first marker     the target is the frame after the first     ``lane_reset`` with a wrong
+of a hunt delayed alignment by up to   marker, and a marker of another frame       MFAS on lane 2's lock marker
+128 frames                             restarts the hunt
+the lanes slipped under request        the frame buffers pad only when empty       ``floor`` with ceiling bursts
+pauses that the floor allows           (low watermark 8 to 1), so the block        and the longest pauses
+                                       takes in at least 176 cycles of pause       (170, 174 and 161 cycles)
+=====================================  ==========================================  ==============================
+
+The documents state the rules as they now stand: the byte values in the lane word (interface
+specification, Slice frame), the slot numbering (Tributary slot of a payload block), the hunt
+(Deskew), the longest pauses (Request contract) and their derivation (Fuling-FRM plan, Request
+pauses). A review of the new rules found seven faults, four of which changed the deskew again
+(Fuling-FRM design review, Release 2.1 front end and storage). Each run above fails on the 2.0
+RTL and passes on 2.1, and the unit benches of the front end and of the request pauses check
+the same rules at their boundaries (``tests/unit/frontend.mk`` and ``tests/unit/pause.mk``).
+
+The testbench and the reference model of 2.0 were locked. Release 2.1 changes both, so that
+the lane source sends what a standard host sends in every run, and every check of 2.0 stays.
+The configuration master is still the locked one. Realignment after a deskew error at frame f
+now comes at frame f + 2 rather than f + 1, and ``marker_loss`` gives lane 3's jump frame a
+wrong MFAS so that its scenario still meets a full buffer.
+
+The layout flow is unchanged but for one fix. The closure step places fillers again after its
+hold cells, and it now takes them from every filler of the loaded libraries. It used to take
+only the flavors that the layout already held, and the first four-instance layout of 2.1,
+which had no SLVT cell before the step, stopped with no SLVT filler (run records, "Run 16: the
+2.1 layouts").
+
 Release 2.0
 ===========
 
