@@ -24,7 +24,7 @@ BUILDS := 4-12 3-12 4-14 4-16 3-16
 
 RUNS_4-12 := basic phases skew map200 marker hold lane_reset bad_first first_next omfi_range false_fas stray_fill
 RUNS_3-12 := basic phases map200
-RUNS_4-14 := line_rate
+RUNS_4-14 := line_rate pauses
 RUNS_4-16 := basic line_rate
 RUNS_3-16 := basic map200
 

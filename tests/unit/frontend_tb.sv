@@ -42,6 +42,8 @@ module frontend_tb;
   int          realign_cycle = -1;
   bit          assembler_like = 1'b0;
   bit          consumer_stalls = 1'b1;
+  int          pause_cycles = 0;
+  int          pause_period = 1;
 
   logic        clk = 1'b0;
   logic        rst = 1'b1;
@@ -144,6 +146,13 @@ module frontend_tb;
         assembler_like = 1'b1;
         consumer_stalls = 1'b0;
         run_cycles = 30000;
+      end
+      // The consumer stops for 20 of every 100 cycles, and every pause fills the queues to
+      // their credit limit
+      "pauses": begin
+        consumer_stalls = 1'b0;
+        pause_cycles = 20;
+        pause_period = 100;
       end
       "map200": begin
         active_count = 3'd2;
@@ -429,7 +438,8 @@ module frontend_tb;
   );
 
   // Payload queue stand-in: two units a word in every second cycle, and in the
-  // assembler-like mode no units for the header and trailer words of each 126-word frame
+  // assembler-like mode no units for the header and trailer words of each 126-word frame.
+  // A pause stops it for the first pause_cycles of every pause_period.
   int queued [INSTANCES];
   int word_slot [INSTANCES];
 
@@ -447,7 +457,7 @@ module frontend_tb;
           $display("BENCH ERROR cycle %0d: queue %0d holds %0d units", cycle, i, queued[i]);
           errors++;
         end
-        if (cycle % 2 == 0 && !(consumer_stalls && $urandom_range(7) == 0)) begin
+        if (cycle % 2 == 0 && !(consumer_stalls && $urandom_range(7) == 0) && cycle % pause_period >= pause_cycles) begin
           if (assembler_like && (word_slot[i] == 0 || word_slot[i] == 125)) begin
             word_slot[i] = (word_slot[i] + 1) % 126;
           end else if (queued[i] >= 2 || (queued[i] == 1 && $urandom_range(3) == 0)) begin
