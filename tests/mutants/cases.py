@@ -23,8 +23,9 @@ import sys
 # differs catches it), and a control group that breaks a rule must come out different, which
 # shows that the traces would see the mutant.
 #
-# "builds" gives the mutant's number in each build's draw (build/r11/signoff-mutants and
-# build/r11-400g/signoff-mutants, mutants.csv).
+# "builds" gives the mutant's number in each build's draw of release 2.1 (mutants.csv in the
+# sign-off's mutants folder of fuling_frm and fuling_frm_400g). A case whose mutant the 2.1
+# draws no longer hold names it by its 2.0 number and stays as a regression run.
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 
@@ -47,6 +48,9 @@ TOP_FLAGS = ["--binary", "--timing", "--timescale", "1ns/1ps", "--x-initial", "u
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
              "-Wno-MODDUP", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1"]
 UNIT_FLAGS = ["--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal"]
+# The front-end unit bench, built without the RTL's assertions as the sign-off's netlist is,
+# so a failure rests on the bench's own checks
+FRONTEND_FLAGS = ["--binary", "--timing", "--no-assert", "-Wno-fatal", "--timescale", "1ps/1ps"]
 
 # Delay of the Gray pointer buses into their synchronizers, in ns; the constraints allow 0.6
 # (constraints/fuling_frm_common.sdc) and the release 1.1 layouts measure up to 0.166.
@@ -79,6 +83,33 @@ def random_start(index):
 
 
 CASES = [
+    {
+        "name": "pair-credit-bit2",
+        "kind": "bench",
+        "builds": {"fuling_frm": 5, "fuling_frm_400g": 6},
+        "change": "bit 2 of instance 2's credit read as 1 in the credit check for the next read "
+                  "(u_distributor.credit_base[12] stuck at 1 in the logic of u_distributor.fits_pair)",
+        "caught_by": "frontend_tb pauses run with the design's 14-unit queues (queue 2 overflows)",
+        "rtl": ["rtl/frm_deskew.sv", "rtl/frm_reorder.sv", "rtl/frm_slot_remover.sv", "rtl/frm_slot_walker.sv",
+                "rtl/frm_distributor.sv", "rtl/frm_lane_buffer.sv", "rtl/frm_sync.sv", "rtl/frm_gray_sync.sv",
+                "rtl/frm_event_sync.sv", "rtl/macros/fakeregfile_64x64.sv"],
+        "bench": ["tests/unit/frontend_tb.sv"],
+        "top": "frontend_tb",
+        "flags": FRONTEND_FLAGS,
+        "libs": [],
+        "defines": {},
+        "parameters": {"fuling_frm": ["INSTANCES=3", "QUEUE_UNITS=14"],
+                       "fuling_frm_400g": ["INSTANCES=4", "QUEUE_UNITS=14"]},
+        "plusargs": ["+test=pauses"],
+        "model": [],
+        # Only the pair check of instance 2 sees the bit, the check of the current read does not
+        "edits": [
+            ("rtl/frm_distributor.sv",
+             "      fits_pair[i] = (CREDIT_BITS + 1)'(need_pair[i]) <= credit_base[i];\n",
+             "      fits_pair[i] = (CREDIT_BITS + 1)'(need_pair[i])\n"
+             "                     <= (credit_base[i] | ((i == 2) ? (CREDIT_BITS + 1)'(4) : '0));\n"),
+        ],
+    },
     {
         "name": "loss-counter-bit15",
         "kind": "bench",
@@ -121,7 +152,7 @@ CASES = [
     {
         "name": "late-gray-clear",
         "kind": "bench",
-        "builds": {"fuling_frm": 9, "fuling_frm_400g": 9},
+        "builds": {"fuling_frm": "9 of the 2.0 draw", "fuling_frm_400g": "9 of the 2.0 draw"},
         "change": "lane 1's Gray write pointer cleared one lane cycle after its binary pointer when a buffer "
                   "handshake starts (u_lane_buffer1.wr_hold stuck at 0 as the condition of wr_gray)",
         "caught_by": "pointer_tb (two core resets one edge apart, lane 1's marker written between its two "
@@ -158,7 +189,7 @@ CASES = [
     {
         "name": "gate-without-reset",
         "kind": "compare",
-        "builds": {"fuling_frm_400g": 107},
+        "builds": {"fuling_frm_400g": 108},
         "change": "instance 3's clock gate enable without its reset term "
                   "(rst stuck at 0 in 'rst || four_active', in the logic of u_interleaver.g_gate[3].u_gate.enable)",
         "rtl": TOP_RTL,
@@ -237,6 +268,7 @@ def build(case, build_name, work, side, jobs, cpus, settings):
     obj = work / f"obj-{build_name}-{side}"
     command = ["taskset", "-c", cpus, "verilator", *case["flags"], "-j", str(jobs),
                *[f"+define+{d}" for d in case_defines(case, build_name, settings)],
+               *[f"-G{p}" for p in case.get("parameters", {}).get(build_name, [])],
                "--top-module", case["top"], "--Mdir", str(obj), "-o", "V" + case["top"], *case["libs"]]
     command += [str(work / side / path) for path in case["rtl"]]
     command += [str(ROOT / path) for path in case["bench"]]
