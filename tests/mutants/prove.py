@@ -15,7 +15,7 @@ import sys
 CASES = [
     {
         "name": "inverted-trailer",
-        "mutant": "fuling_frm_400g draw, mutant 100: u_interleaver.g_instance[3].u_assembler.trailer inverted",
+        "mutant": "fuling_frm_400g draw, mutant 101: u_interleaver.g_instance[3].u_assembler.trailer inverted",
         "expect": "equivalent",
         "top": "assembler_harness",
         "rtl": ["rtl/frm_payload_queue.sv", "rtl/frm_assembler.sv", "rtl/frm_frame_buffer.sv"],
