@@ -65,3 +65,24 @@ storage) led to four more changes in ``frm_deskew`` (RTL 9af6c17). In the flow's
 default layout ended at +0.02 ns with 50 setup swaps and 36 SLVT cells, and the four-instance
 layout at +0.01 ns at 800 ps with 77 setup swaps and 71 SLVT cells. The closure step put one
 hold cell into each layout. The starting utilization is 48.4% and 48.3%.
+
+The sign-off record of run 35 came from a clean clone at commit 0abed98, with an empty build
+folder, which built both layouts and their hand-off views. The bench, size, placement,
+routing, slack, power, exception and constraint checks of each level then ran there with
+``--record``, and ``runs/signoff.csv`` holds their figures (commit 10304cb). All passed:
+
+========================  ==============  ==============  ===============  ==============
+level                     setup, SS       hold, FF        workload power   cell area
+                                                          at TT (e)
+========================  ==============  ==============  ===============  ==============
+``fuling_frm``            +26.1 ps        +12.1 ps        108.63 mW        12,105.1 um2
+``fuling_frm_400g``       +123.7 ps       +12.6 ps        121.29 mW        14,433.4 um2
+``fuling_frm_400g_fast``  +13.2 ps        +12.6 ps        130.88 mW        14,433.4 um2
+========================  ==============  ==============  ===============  ==============
+
+Against 2.0 (runs 30 and 31) setup moved from +28.4, +120.0 and +9.5 ps, hold from +12.2 and
++10.6 ps, and workload power from 108.26, 121.05 and 130.59 mW. A first attempt to record and
+apply the release bars in one run ended at once, because the command writes the record only
+in a run of its own::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own

@@ -46,6 +46,15 @@ run  instances  RTL      stage         WNS (ps)             TNS             hold
 30   4          ef6a4ec  sign-off (3)  +17.4                0               +7.1                as above                  as above   as above
 31   4          ef6a4ec  sign-off      +120.0               0               +10.6               73 edges, free            0          14,415
 31   4          ef6a4ec  sign-off (3)  +9.5                 0               +10.6               as above                  as above   as above
+32   4          9f1f3b8  fill (3)      -0.0                 0               +10                 --                        0          --
+33   3          0144818  GDS           +60                  0               +10                 --                        0          --
+33   4          0144818  GDS (3)       -0.0                 0               +10                 --                        0          --
+34   3          a519856  slack check   +37.1                0               +12.4               --                        0          --
+34   4          a519856  slack check   +119.0               0               +11.5               --                        0          --
+34   4          a519856  slack (3)     +8.5                 0               +11.5               as above                  as above   as above
+35   3          9af6c17  sign-off      +26.1                0               +12.1               258 edges, free           0          12,105
+35   4          9af6c17  sign-off      +123.7               0               +12.6               127 edges, free           0          14,433
+35   4          9af6c17  sign-off (3)  +13.2                0               +12.6               as above                  as above   as above
 ===  =========  =======  ============  ===================  ==============  ==================  ========================  =========  ===============
 
 (1) before the clock tree, on macro inputs only. (2) design area with the macros. (3) the same
@@ -80,3 +89,10 @@ cells on the four-instance layout (run 31)". Its setup, hold, area and wire figu
 sign-off's slack, placement and routing checks with ``--record``, and the default build's
 layout is the one of run 30. The release run of 2.0, in "Run 15: release run of 2.0", rebuilt
 run 30 of the default build and run 31 from a clean clone and gave the same figures.
+
+Release 2.1 starts with run 32, whose fill stage stopped for lack of an SLVT filler and went
+through after the closure step's fix, and run 33, whose 16-unit payload queues took the
+starting utilization over its target. Run 34 is the pair of layouts with 14-unit queues,
+judged by sign-off's slack check alone, and run 35 the release layouts after the review of the
+deskew rules, whose figures are those of the sign-off record at commit 10304cb. All four are
+in "Run 16: the 2.1 layouts (runs 32 to 35)". Runs 32 and 33 give the flow's own figures.
