@@ -6,16 +6,15 @@ DRC_COVERAGE_RST = runs/drc-coverage.rst
 # Via layers V1 to V4 of the kit's GDS map, which place a clip on the window grid
 DRC_WINDOW_LAYERS = 21/0 25/0 35/0 45/0
 
-# Draws of each build's final layout, as SEED=FOLDER. Seed 1 of the default
-# build is its whole sign-off run. The four-instance layout changed after its
-# whole run (run 31), so all its draws are runs of their own. New draws go to
+# Draws of each build's final layout, as SEED=FOLDER. Seed 1 of each build is
+# its whole sign-off run (run 35 of both builds). New draws go to
 # build/drc/BUILD-seedSEED, and their seeds are listed here once they have
 # finished:
 #   signoff run signoff/BUILD.toml --only drc --seed SEED -j 3 --out build/drc/BUILD-seedSEED
 DRC_EARLIER_fuling_frm = 1=build/signoff-fuling_frm
-DRC_SEEDS_fuling_frm = 2 3 4
-DRC_EARLIER_fuling_frm_400g =
-DRC_SEEDS_fuling_frm_400g = 1 2 3
+DRC_SEEDS_fuling_frm = 2 3
+DRC_EARLIER_fuling_frm_400g = 1=build/signoff-fuling_frm_400g
+DRC_SEEDS_fuling_frm_400g = 2 3
 DRC_BUILDS ?= fuling_frm fuling_frm_400g
 
 drc_draws = $(DRC_EARLIER_$(1)) $(foreach seed,$(DRC_SEEDS_$(1)),$(seed)=build/drc/$(1)-seed$(seed))
