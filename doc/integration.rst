@@ -16,7 +16,13 @@ added in metal, are now in the RTL, and both builds are laid out again from it. 
 pin order and the pin places are those of releases 1.1 and 1.2 (Pins), and the clock gating of
 release 1.1 stays (Clock gates).
 
-The 2.0 layouts, run 30 of the default build and run 31 of the four-instance build, are signed
+Release 2.1 mends five defects at the lane and encoder ports and lays both builds out again
+as run 35, which is signed off at the same three levels in the release run of 2.1 (``make
+signoff SIGNOFF_FLAGS=--release`` in a clean clone at commit 10304cb), all three with SIGNOFF
+PASS. The tables of this document that name run 35 come from that run. Those that name runs
+30 and 31 are figures of the 2.0 layouts, which were not measured again.
+
+The 2.0 layouts, run 30 of the default build and run 31 of the four-instance build, were signed
 off at three levels: ``fuling_frm``, ``fuling_frm_400g`` at 914 ps and ``fuling_frm_400g_fast``
 at 800 ps. The release run of 2.0 (``make signoff SIGNOFF_FLAGS=--release`` from a clean clone
 at commit f2353dc) ended in SIGNOFF PASS on all three with the release bars. Run 31 is run 30 of
@@ -36,10 +42,10 @@ core_clk                    914 ps                           914 ps, or 800 ps i
                                                              1.25 GHz grade
 scan chains                 16 (4 lane, 12 core)             18 (4 lane, 14 core)
 die (um)                    260.28 x 130.14                  286.74 x 143.37
-cells after synthesis       53,325                           63,525
-inferred clock gates        466, on 9,877 flops              611, on 13,004 flops
+cells after synthesis       53,088                           63,630
+inferred clock gates, 2.0   466, on 9,877 flops              611, on 13,004 flops
 spare clusters              42, all unused                   46, all unused
-layout                      run 30                           run 31
+layout                      run 35                           run 35
 ==========================  ===============================  ===============================
 
 Runs 14 to 22 are recorded in "Clock gating", runs 23 to 29 in "Spare cells and the metal
@@ -62,17 +68,15 @@ the four-instance build share it. Sign-off measures it on its own extracted para
 ===================================  ==================  ===================
 core_clk at the port registers (ps)  ``fuling_frm``      ``fuling_frm_400g``
 ===================================  ==================  ===================
-mean arrival, SS                     326.9               333.2
-mean arrival, TT                     244.1               249.0
-mean arrival, FF                     197.1               201.3
-largest offset from the mean         12.6 (FF)           11.6 (SS)
+mean arrival, SS                     331.7               318.5
+mean arrival, TT                     249.2               238.5
+mean arrival, FF                     201.9               192.7
+largest offset from the mean         12.8 (SS)           8.7 (SS)
 ===================================  ==================  ===================
 
-The arrivals come from the record run of each level on run 30 (``clocks`` check, ``port_skew``
-items of mode ``func``), over 573 port registers in the default build and 581 in the 400G
-build. Sign-off allows an offset of at most 45.7 ps at 914 ps and 40.0 ps at 800 ps, and the
-record run of ``fuling_frm_400g_fast`` found the same arrivals and offsets as that of
-``fuling_frm_400g``.
+The arrivals come from the release run of 2.1 on run 35 (``clocks`` check, ``port_skew``
+items of mode ``func``), over 577 port registers in the default build and 581 in the 400G
+build. Sign-off allows an offset of at most 45.7 ps at 914 ps.
 
 The tree as a whole must lie inside the window of 300 to 350 ps at SS with at most 80 ps of
 skew, each clock pin taken at its nominal arrival (midway between the early and late
@@ -80,20 +84,23 @@ analyses). The clock pins are those of every flop, behind a clock gate or not, a
 SRAM macros. The gates' own clock pins are not counted. The nominal arrivals at SS are these:
 
 ==========================  ===============================  ===============================
-core_clk tree, nominal, SS  ``fuling_frm`` (run 30)          ``fuling_frm_400g`` (run 31)
+core_clk tree, nominal, SS  ``fuling_frm`` (run 35)          ``fuling_frm_400g`` (run 35)
 ==========================  ===============================  ===============================
-on sign-off's parasitics    311.2 to 340.6 ps, mean 326.9,   319.8 to 346.4 ps, mean 333.2,
-                            skew 29.4 ps                     skew 26.6 ps
-on the flow's parasitics    310.6 to 335.8 ps, skew 25.2 ps  316.7 to 341.3 ps, skew 24.6 ps
-clock pins                  16,215                           20,422
+on sign-off's parasitics    319.6 to 345.0 ps, mean 331.7,   305.7 to 342.4 ps, mean 318.5,
+                            skew 25.5 ps                     skew 36.8 ps
+on the flow's parasitics    313.7 to 339.4 ps, skew 25.7 ps  298.1 to 330.2 ps, skew 32.1 ps
+                                                             (under the window, see below)
+clock pins                  16,250                           20,457
 ==========================  ===============================  ===============================
 
 The figures on the flow's parasitics are the tree check of each layout (``make check-trees``).
 Those on sign-off's parasitics are the clock table of the hand-off, which ``make clock-table``
 makes with the same tree check on the SS parasitics of the release run of ``fuling_frm`` and
 ``fuling_frm_400g``. The standalone constraints of the hand-off are written on the
-flow's parasitics, so their arrivals differ by a few ps from sign-off's (323.3 ps against
-326.9 ps for the default build at SS). The Hand-off document, section "Standalone
+flow's parasitics, so their arrivals differ by a few ps from sign-off's (for 2.0, 323.3 ps
+against 326.9 ps for the default build at SS). On run 35 of the four-instance build the
+earliest sink lies 1.9 ps under 300 ps on the flow's parasitics, while sign-off's, which the
+hand-off table uses, keep the whole tree inside the window. The project lists this as open. The Hand-off document, section "Standalone
 constraints", gives the reason and the size of the difference.
 
 1.25 GHz grade

@@ -51,6 +51,29 @@ only the flavors that the layout already held, and the first four-instance layou
 which had no SLVT cell before the step, stopped with no SLVT filler (run records, "Run 16: the
 2.1 layouts").
 
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone at commit 10304cb,
+ended in SIGNOFF PASS on all three levels with the release bars, 30 checks each. Its layouts
+were built in that clone at commit 0abed98, whose inputs of the layouts are those of 10304cb,
+and the commit between them only records the figures. Every own check passed on both layouts
+except the clock tree check of the four-instance build, whose earliest ``core_clk`` sink
+arrives at 298.1 ps on the flow's extraction, 1.9 ps under its window. Sign-off's extraction
+puts the tree at 305.7 to 342.4 ps. This miss is listed in ``signoff/pending``, so the
+four-instance build is not signed off in full.
+
+==============================  ==================  ===================  ========================
+figure (2.0 / 2.1)              ``fuling_frm``      ``fuling_frm_400g``  ``fuling_frm_400g_fast``
+==============================  ==================  ===================  ========================
+core_clk setup, SS              +28.4 / +26.1 ps    +120.0 / +123.7 ps   +9.5 / +13.2 ps
+hold, FF                        +12.2 / +12.1 ps    +10.6 / +12.6 ps     +10.6 / +12.6 ps
+power on the workload, TT (e)   108.26 / 108.63 mW  121.05 / 121.29 mW   130.59 / 130.88 mW
+power outside the macros        35.31 / 35.65 mW    42.04 / 42.26 mW     46.52 / 46.79 mW
+static IR drop, worse rail (e)  2.24 / 2.15%        2.34 / 2.41%         2.75 / 2.82%
+cells after synthesis           53,325 / 53,088     63,525 / 63,630      as ``fuling_frm_400g``
+SLVT cells                      0 / 36              58 / 71              as ``fuling_frm_400g``
+==============================  ==================  ===================  ========================
+
+The 2.0 figures are those of runs 30 and 31, the 2.1 figures those of run 35.
+
 Release 2.0
 ===========
 

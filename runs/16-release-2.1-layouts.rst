@@ -1,6 +1,6 @@
-===================================
+=======================================
 Run 16: the 2.1 layouts (runs 32 to 35)
-===================================
+=======================================
 
 Release 2.1 changes the RTL of the lane receivers, the deskew, the slot walker, the
 distributor's credit counters and the frame buffers (release notes, Release 2.1). Both builds
