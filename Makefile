@@ -25,20 +25,24 @@ FLOW_SDC := constraints/fuling_frm_fast_func.sdc
 RTL_DEFINES := FRM_INSTANCES=4 FRM_SCAN_CHAINS=18
 SYNTH_DIR := build/synth/fuling_frm_400g
 FLOW_BASE := build/flow-400g
-# Leaf clusters of 64 sinks within 90 um and a window floor of 325 ps. With
-# 40 sinks the core tree of the 1.2 base came out one level deeper than in
-# 1.1, at 326.7 to 358.2 ps in sign-off's parasitics, 8 ps over the cap, and
-# with 48 still at 310.9 to 351.1 ps. With 64 the tree builder's own tree
-# lands at a mean of 330.9 ps in the estimate, under the default floor of
-# 335 ps, which the lower floor leaves as it is, and the own check reads it at
-# 303.4 to 330.5 ps on the flow's parasitics.
+# Leaf clusters of 64 sinks within 90 um. With 40 sinks the core tree of the
+# 1.2 base came out one level deeper than in 1.1, at 326.7 to 358.2 ps in
+# sign-off's parasitics, 8 ps over the cap, and with 48 still at 310.9 to
+# 351.1 ps. With 64 the tree builder's own tree of the 2.1 netlist lands at a
+# mean of 328.8 ps in the estimate and at 298.1 to 330.2 ps on the flow's
+# parasitics, under the own check's 300 ps. The default floor of 335 ps puts
+# one window buffer behind the core clock mux, in SLVT, whose shorter delay
+# keeps the latest sink under 350 ps in sign-off's extraction: 308.5 to
+# 338.5 ps on the flow's parasitics and 313.7 to 348.4 ps on sign-off's. The
+# LVT BUFx12f read 313.5 to 345.5 ps on the flow's, which would leave the
+# latest sink about 357 ps in sign-off's.
 # The repairs fix slew to 80% of the limit: on that layout a hold buffer
 # (HB1xp67) driving the write data pins of both lane 0 macros read 0.407 ns at
 # SS in sign-off's extraction, where the estimate after global routing had
 # seen it within 0.32 ns.
 # The outline stays the one of release 1.1 and 1.2, 286.74 x 143.37 um. The
 # 2.0 netlist would give 287.28 x 143.64 um at 48%, over the die goal.
-BUILD_SETTINGS := CTS_CLUSTER_SINKS=64 CTS_CLUSTER_SPAN=90 CORE_WINDOW_LOW=325 SLEW_MARGIN=20 CORE_ROWS=523 CONFIG_HOLD_MARGIN=0
+BUILD_SETTINGS := CTS_CLUSTER_SINKS=64 CTS_CLUSTER_SPAN=90 CORE_WINDOW_BUFFER=BUFx6f_ASAP7_75t_SL SLEW_MARGIN=20 CORE_ROWS=523 CONFIG_HOLD_MARGIN=0
 else
 $(error BUILD is fuling_frm or fuling_frm_400g, not $(BUILD))
 endif
