@@ -16,10 +16,11 @@ added in metal, are now in the RTL, and both builds are laid out again from it. 
 pin order and the pin places are those of releases 1.1 and 1.2 (Pins), and the clock gating of
 release 1.1 stays (Clock gates).
 
-Release 2.1 mends five defects at the lane and encoder ports and lays both builds out again
-as run 35, which is signed off at the same three levels in the release run of 2.1 (``make
-signoff SIGNOFF_FLAGS=--release`` in a clean clone at commit 10304cb), all three with SIGNOFF
-PASS. The tables of this document that name run 35 come from that run. Those that name runs
+Release 2.1 mends five defects at the lane and encoder ports and lays both builds out again,
+the default build as run 35 and the four-instance build as run 36, which are signed off at the
+same three levels in the release run of 2.1 (``make signoff SIGNOFF_FLAGS=--release`` in a
+clean clone at commit 4318896), all three with SIGNOFF PASS. The tables of this document that
+name runs 35 and 36 come from that run. Those that name runs
 30 and 31 are figures of the 2.0 layouts, which were not measured again.
 
 The 2.0 layouts, run 30 of the default build and run 31 of the four-instance build, were signed
@@ -45,7 +46,7 @@ die (um)                    260.28 x 130.14                  286.74 x 143.37
 cells after synthesis       53,088                           63,630
 inferred clock gates, 2.0   466, on 9,877 flops              611, on 13,004 flops
 spare clusters              42, all unused                   46, all unused
-layout                      run 35                           run 35
+layout                      run 35                           run 36
 ==========================  ===============================  ===============================
 
 Runs 14 to 22 are recorded in "Clock gating", runs 23 to 29 in "Spare cells and the metal
@@ -68,13 +69,13 @@ the four-instance build share it. Sign-off measures it on its own extracted para
 ===================================  ==================  ===================
 core_clk at the port registers (ps)  ``fuling_frm``      ``fuling_frm_400g``
 ===================================  ==================  ===================
-mean arrival, SS                     331.7               318.5
-mean arrival, TT                     249.2               238.5
-mean arrival, FF                     201.9               192.7
-largest offset from the mean         12.8 (SS)           8.7 (SS)
+mean arrival, SS                     331.7               325.1
+mean arrival, TT                     249.2               244.2
+mean arrival, FF                     201.9               198.1
+largest offset from the mean         12.8 (SS)           9.2 (SS)
 ===================================  ==================  ===================
 
-The arrivals come from the release run of 2.1 on run 35 (``clocks`` check, ``port_skew``
+The arrivals come from the release run of 2.1 on runs 35 and 36 (``clocks`` check, ``port_skew``
 items of mode ``func``), over 577 port registers in the default build and 581 in the 400G
 build. Sign-off allows an offset of at most 45.7 ps at 914 ps.
 
@@ -84,12 +85,11 @@ analyses). The clock pins are those of every flop, behind a clock gate or not, a
 SRAM macros. The gates' own clock pins are not counted. The nominal arrivals at SS are these:
 
 ==========================  ===============================  ===============================
-core_clk tree, nominal, SS  ``fuling_frm`` (run 35)          ``fuling_frm_400g`` (run 35)
+core_clk tree, nominal, SS  ``fuling_frm`` (run 35)          ``fuling_frm_400g`` (run 36)
 ==========================  ===============================  ===============================
-on sign-off's parasitics    319.6 to 345.0 ps, mean 331.7,   305.7 to 342.4 ps, mean 318.5,
-                            skew 25.5 ps                     skew 36.8 ps
-on the flow's parasitics    313.7 to 339.4 ps, skew 25.7 ps  298.1 to 330.2 ps, skew 32.1 ps
-                                                             (under the window, see below)
+on sign-off's parasitics    319.6 to 345.0 ps, mean 331.7,   313.7 to 348.4 ps, mean 325.1,
+                            skew 25.5 ps                     skew 34.7 ps
+on the flow's parasitics    313.7 to 339.4 ps, skew 25.7 ps  308.5 to 338.5 ps, skew 30.0 ps
 clock pins                  16,250                           20,457
 ==========================  ===============================  ===============================
 
@@ -98,9 +98,7 @@ Those on sign-off's parasitics are the clock table of the hand-off, which ``make
 makes with the same tree check on the SS parasitics of the release run of ``fuling_frm`` and
 ``fuling_frm_400g``. The standalone constraints of the hand-off are written on the
 flow's parasitics, so their arrivals differ by a few ps from sign-off's (for 2.0, 323.3 ps
-against 326.9 ps for the default build at SS). On run 35 of the four-instance build the
-earliest sink lies 1.9 ps under 300 ps on the flow's parasitics, while sign-off's, which the
-hand-off table uses, keep the whole tree inside the window. The project lists this as open. The Hand-off document, section "Standalone
+against 326.9 ps for the default build at SS). The Hand-off document, section "Standalone
 constraints", gives the reason and the size of the difference.
 
 1.25 GHz grade

@@ -7,7 +7,8 @@ Release 2.1
 
 Release 2.1 mends five defects of 2.0 at the lane and encoder ports. Each lost or corrupted
 payload with a standard host or with a request pattern inside the contract. All five change
-the RTL, so both builds are laid out again (run 35) and all three levels are signed off again.
+the RTL, so both builds are laid out again (run 35 of the default build, run 36 of the
+four-instance build) and all three levels are signed off again.
 The ports, registers, pins, outlines and constraints are those of 2.0.
 
 =====================================  ==========================================  ==============================
@@ -45,34 +46,35 @@ The configuration master is still the locked one. Realignment after a deskew err
 now comes at frame f + 2 rather than f + 1, and ``marker_loss`` gives lane 3's jump frame a
 wrong MFAS so that its scenario still meets a full buffer.
 
-The layout flow is unchanged but for one fix. The closure step places fillers again after its
+The layout flow is unchanged but for one fix and one setting. The closure step places fillers again after its
 hold cells, and it now takes them from every filler of the loaded libraries. It used to take
 only the flavors that the layout already held, and the first four-instance layout of 2.1,
 which had no SLVT cell before the step, stopped with no SLVT filler (run records, "Run 16: the
 2.1 layouts").
 
-The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone at commit 10304cb,
-ended in SIGNOFF PASS on all three levels with the release bars, 30 checks each. Its layouts
-were built in that clone at commit 0abed98, whose inputs of the layouts are those of 10304cb,
-and the commit between them only records the figures. Every own check passed on both layouts
-except the clock tree check of the four-instance build, whose earliest ``core_clk`` sink
-arrives at 298.1 ps on the flow's extraction, 1.9 ps under its window. Sign-off's extraction
-puts the tree at 305.7 to 342.4 ps. This miss is listed in ``signoff/pending``, so the
-four-instance build is not signed off in full.
+The setting is in the four-instance build, whose clock tree step now puts one SLVT window buffer behind the core
+clock mux. Without it, the first four-instance layout of the 2.1 RTL (run 35) had its earliest
+``core_clk`` sink 1.9 ps under the window of 300 to 350 ps in the flow's extraction, and run
+36 puts the tree at 308.5 to 338.5 ps there and at 313.7 to 348.4 ps in sign-off's.
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone at commit 4318896,
+built both layouts and their hand-off views there and ended in SIGNOFF PASS on all three
+levels with the release bars, 30 checks each. Every own check passed on both layouts.
 
 ==============================  ==================  ===================  ========================
 figure (2.0 / 2.1)              ``fuling_frm``      ``fuling_frm_400g``  ``fuling_frm_400g_fast``
 ==============================  ==================  ===================  ========================
-core_clk setup, SS              +28.4 / +26.1 ps    +120.0 / +123.7 ps   +9.5 / +13.2 ps
-hold, FF                        +12.2 / +12.1 ps    +10.6 / +12.6 ps     +10.6 / +12.6 ps
-power on the workload, TT (e)   108.26 / 108.63 mW  121.05 / 121.29 mW   130.59 / 130.88 mW
-power outside the macros        35.31 / 35.65 mW    42.04 / 42.26 mW     46.52 / 46.79 mW
-static IR drop, worse rail (e)  2.24 / 2.15%        2.34 / 2.41%         2.75 / 2.82%
+core_clk setup, SS              +28.4 / +26.1 ps    +120.0 / +124.1 ps   +9.5 / +13.6 ps
+hold, FF                        +12.2 / +12.1 ps    +10.6 / +12.7 ps     +10.6 / +12.7 ps
+power on the workload, TT (e)   108.26 / 108.63 mW  121.05 / 121.26 mW   130.59 / 130.84 mW
+power outside the macros        35.31 / 35.65 mW    42.04 / 42.22 mW     46.52 / 46.76 mW
+static IR drop, worse rail (e)  2.24 / 2.15%        2.34 / 2.42%         2.75 / 2.83%
 cells after synthesis           53,325 / 53,088     63,525 / 63,630      as ``fuling_frm_400g``
-SLVT cells                      0 / 36              58 / 71              as ``fuling_frm_400g``
+SLVT cells                      0 / 36              58 / 52              as ``fuling_frm_400g``
 ==============================  ==================  ===================  ========================
 
-The 2.0 figures are those of runs 30 and 31, the 2.1 figures those of run 35.
+The 2.0 figures are those of runs 30 and 31, the 2.1 figures those of runs 35 (default) and
+36 (four instances).
 
 Release 2.0
 ===========

@@ -1,5 +1,5 @@
 =======================================
-Run 16: the 2.1 layouts (runs 32 to 35)
+Run 16: the 2.1 layouts (runs 32 to 36)
 =======================================
 
 Release 2.1 changes the RTL of the lane receivers, the deskew, the slot walker, the
@@ -86,3 +86,73 @@ apply the release bars in one run ended at once, because the command writes the 
 in a run of its own::
 
    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+Run 36: a window buffer in the four-instance core tree
+=======================================================
+
+The own tree check failed on the four-instance layout of run 35. Its earliest ``core_clk``
+sink arrived at 298.1 ps at SS on the flow's extraction, under the window of 300 to 350 ps,
+while sign-off's extraction put the tree at 305.7 to 342.4 ps::
+
+   core_clk   20457     298.1     330.2    32.1  300-350, skew <= 80    FAIL
+
+The tree builder's own tree had an estimated mean of 328.8 ps, over the build's window floor
+of 325 ps, so the clock tree step put no window buffer behind the core clock mux. That floor
+dated from 2.0, whose tree came out later. Sign-off's extraction read run 35's tree later
+than the flow's, by 7.6 ps at the earliest sink and 12.2 ps at the latest, so a lift had to
+move the earliest sink by at least 2 ps on the flow's extraction and keep the latest under
+350 ps on sign-off's. Two trials with a window buffer were laid out from run 35's netlist with
+the build's other settings:
+
+===================================  =========================  ==========================
+window buffer                        flow's extraction          sign-off's extraction
+===================================  =========================  ==========================
+BUFx6f, SLVT                         308.5 to 338.5 ps, pass    313.7 to 348.4 ps, pass
+BUFx12f, LVT                         313.5 to 345.5 ps, pass    not extracted (about 357 ps
+                                                                by run 35's offset)
+===================================  =========================  ==========================
+
+With the default floor of 335 ps, one SLVT BUFx6f lifted the estimated mean to 335.5 ps.
+The LVT BUFx12f would have left the latest sink over the cap in sign-off's reading,
+so the build now takes the default floor of 335 ps with the SLVT BUFx6f (commit d75fe5f), and
+run 36 is that layout. The sign-off figures of the trial come from ``signoff run
+signoff/fuling_frm_400g_fast.toml --only parasitics,clocks,slack`` on its layout, which
+passed all three groups with +13.6 ps of setup at 800 ps and +12.7 ps of hold, and from
+``make clock-table`` on that run's SS parasitics. Laid out again under the committed
+settings, run 36 gave the trial's final DEF, netlist and SPEF byte for byte. In the flow's
+reading the closure step made 41 setup swaps and one hold cell and left 52 SLVT cells, the
+window buffer among them.
+
+The machine had been replaced before run 36. Laid out again there from commit e9d4577, both
+builds of run 35 gave the same tree check (298.1 to 330.2 ps on the four-instance layout),
+and the default build gave every committed hand-off text view byte for byte.
+
+The release run
+===============
+
+The release run of 2.1 came from a clean clone at commit 4318896 with an empty build folder,
+``make signoff SIGNOFF_FLAGS=--release``, which built run 35 of the default build and run 36
+of the four-instance build with their hand-off views, ran the three levels side by side and
+then the own checks of both layouts. It took 2 hours 45 minutes, and every level ended in
+SIGNOFF PASS with the release bars, 30 checks each::
+
+   SIGNOFF PASS fuling_frm: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS fuling_frm_400g_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS fuling_frm_400g: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check passed, the tree check reading 313.7 to 339.4 ps on the default layout and
+308.5 to 338.5 ps on the four-instance one. The default level gave run 35's figures of the
+sign-off record again. The four-instance levels moved as below, and the record check found
+every figure within 2% of run 35's, so ``runs/signoff.csv`` was not written again. From run
+35 to run 36:
+
+========================  ==================  ==============  ==================  ===============
+level                     setup, SS (ps)      hold, FF (ps)   workload power at   static IR drop,
+                                                              TT (mW) (e)         VDD (e)
+========================  ==================  ==============  ==================  ===============
+``fuling_frm_400g``       +123.7 to +124.1    +12.6 to +12.7  121.29 to 121.26    2.41 to 2.42%
+``fuling_frm_400g_fast``  +13.2 to +13.6      +12.6 to +12.7  130.88 to 130.84    2.82 to 2.83%
+========================  ==================  ==============  ==================  ===============
+
+The project's own equivalence job proved run 36's final netlist equal to the 2.1 RTL
+(``make equiv-final BUILD=fuling_frm_400g``, EQUIVALENT).

@@ -55,6 +55,8 @@ run  instances  RTL      stage         WNS (ps)             TNS             hold
 35   3          9af6c17  sign-off      +26.1                0               +12.1               258 edges, free           0          12,105
 35   4          9af6c17  sign-off      +123.7               0               +12.6               127 edges, free           0          14,433
 35   4          9af6c17  sign-off (3)  +13.2                0               +12.6               as above                  as above   as above
+36   4          9af6c17  sign-off      +124.1               0               +12.7               125 edges, free           0          14,431
+36   4          9af6c17  sign-off (3)  +13.6                0               +12.7               as above                  as above   as above
 ===  =========  =======  ============  ===================  ==============  ==================  ========================  =========  ===============
 
 (1) before the clock tree, on macro inputs only. (2) design area with the macros. (3) the same
@@ -94,5 +96,8 @@ Release 2.1 starts with run 32, whose fill stage stopped for lack of an SLVT fil
 through after the closure step's fix, and run 33, whose 16-unit payload queues took the
 starting utilization over its target. Run 34 is the pair of layouts with 14-unit queues,
 judged by sign-off's slack check alone, and run 35 the release layouts after the review of the
-deskew rules, whose figures are those of the sign-off record at commit 10304cb. All four are
-in "Run 16: the 2.1 layouts (runs 32 to 35)". Runs 32 and 33 give the flow's own figures.
+deskew rules, whose figures are those of the sign-off record at commit 10304cb. Run 36 is the
+four-instance layout with a window buffer in its core tree, whose figures are those of the
+release run of 2.1 at commit 4318896; that run gave run 35's figures again for the default
+build. All five are in "Run 16: the 2.1 layouts (runs 32 to 36)". Runs 32 and 33 give the
+flow's own figures.
