@@ -142,7 +142,8 @@ SIGNOFF PASS with the release bars, 30 checks each::
 
 Every own check passed, the tree check reading 313.7 to 339.4 ps on the default layout and
 308.5 to 338.5 ps on the four-instance one. The default level gave run 35's figures of the
-sign-off record again. The four-instance levels moved as below, and the record check found
+sign-off record again, and ``make clock-table`` and ``power-split`` on its run gave the
+committed tables of run 35 byte for byte. The four-instance levels moved as below, and the record check found
 every figure within 2% of run 35's, so ``runs/signoff.csv`` was not written again. From run
 35 to run 36:
 
