@@ -355,7 +355,7 @@ Bringing the block up, or back after any reset, runs as follows:
 2. Configure the block and write RESTART if the reset values do not fit. The reset values
    equip every slot of the largest modulation of the build (300G in the default build, 400G
    in the 400G build).
-3. Wait for STATUS[3:0] (every lane locked). A lane at the worst bit shift locks within 9,080
+3. Wait for STATUS[3:0] (every lane locked). A lane at the worst bit shift locks within 9,082
    valid words, about 11.0 us at 822.3 MHz with no idle words.
 4. Wait for STATUS[4] (aligned), which follows one or two slice frames after the last lane
    locks, and STATUS[5] (primed).

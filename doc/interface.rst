@@ -304,7 +304,9 @@ State     Behaviour
 ========= ====================================================================
 HUNT      The FAS is compared at all 16 byte offsets of the stream shifted by
           b. After 1,024 valid words with no match, b steps to (b + 1) mod 8.
-          The count starts at 0 on entering HUNT and after each step.
+          The count starts at 0 on entering HUNT and after each step, and
+          up to two words after a step are still compared at the previous
+          shift.
           A match moves to PRESYNC with its offset o (the lowest, if several
           offsets match).
 PRESYNC   If the FAS is found again exactly 956 valid words later at the same
@@ -315,12 +317,14 @@ LOCKED    The FAS is checked every 956 valid words at the locked offset. Three
           writes and returns to HUNT.
 ========= ====================================================================
 
-Because 1,024 is more than 956, a window of 1,024 words at the right bit shift
-always contains a marker. A lane with the right shift therefore locks within
-2 x 956 = 1,912 valid words, and one that starts at the worst shift needs
-7 x 1,024 + 1,912 = 9,080 valid words, about 11.0 us at 822.3 MHz with no idle
-cycles, plus the receiver pipeline. A marker loss is declared at most
-3 x 956 words after the last good marker.
+A window at the right bit shift compares at least 1,022 of its words at that
+shift, more than the 956 of a frame, so it always contains a marker. A lane
+with the right shift therefore locks within 2 x 956 = 1,912 valid words. One
+that starts at the worst shift can miss a marker in the first two words of the
+right shift's window, so it needs up to 7 x 1,024 + 1,914 = 9,082 valid words,
+about 11.0 us at 822.3 MHz with no idle cycles. Both counts leave out the
+receiver pipeline, which adds a few cycles of latency.
+A marker loss is declared at most 3 x 956 words after the last good marker.
 
 In LOCKED every aligned word is written into the lane buffer, starting with the
 marker word that confirmed the lock. While the buffer is in its reset handshake

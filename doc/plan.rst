@@ -815,7 +815,7 @@ request against exactly 7 cycles and the filler before the first data.
      - no transfer after edge A + 1, request at edge 3, filler until edge 23, register reset values, realignment
    * - lane_reset
      - each lane reset alone in mid-traffic, lane 2 with its clock stopped, every lane released with a marker at its edge 3, then lanes skewed by 4, 16, 26 and 0 words with lane 2's lock marker carrying a wrong MFAS, then four clean lanes at bit shifts 7, 7, 4 and 5
-     - answers without a break, STATUS, lock one frame after release, realignment within two frames of the lock, lock within 9,080 words
+     - answers without a break, STATUS, lock one frame after release, realignment within two frames of the lock, lock within 9,082 words
    * - changes
      - modulation, slot-map and lane-map changes through restarts, one restart written twice, restarts timed so that the buffer handshake ends just before the next markers, an MFAS wrap
      - restart rule, stricter ceiling, the new streams
