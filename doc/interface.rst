@@ -285,7 +285,9 @@ t mod 5      phase    slot of q = 0     slot of q = 951      next frame begins a
 ============ ======== ================= ==================== ===================
 
 The OMFI of a frame arrives in row 3, after most of its payload, so the core
-reads it once while it aligns and then steps the phase by 12 at every frame.
+cannot wait for it. It numbers each frame from a count of its own that steps by
+one at every frame, and checks that count against the OMFI of every frame (see
+Deskew).
 As an example, block (2, 17) of the frame with t = 7 has q = 492 and phase 4,
 which gives slot 16.
 
@@ -369,8 +371,9 @@ arrive in one cycle), with MFAS m. The target is the next frame, MFAS
 (m + 1) mod 256, whose markers come at least 956 - 48 words after the first
 marker on every lane, so none can have passed before the hunt began. The lane
 of the first marker counts the words that it reads from that marker on. It
-takes the OMFI (t) at word 717, in block (3, 0), which gives the target's
-phase, (12 x (t + 1)) mod 20, and its word 956 must be a marker of the target.
+takes the OMFI (t) at word 717, in block (3, 0), which starts the count. The
+target's count is (t + 1) mod 20 and its phase (12 x (t + 1)) mod 20. Word 956
+of that lane must be a marker of the target.
 
 The hunt starts again from DISCARD, without counting an error, in these cases:
 
@@ -385,8 +388,7 @@ The hunt starts again from DISCARD, without counting an error, in these cases:
 Other markers that a hunt reads are taken as payload, because a payload block
 may carry the FAS pattern. Such a block that also carries the target's MFAS is
 held like a marker, and the frame-start check in ALIGNED then counts a deskew
-error. The OMFI is read once for each alignment, so an error in that one byte
-misnumbers the slots until the next realignment.
+error.
 
 The block tolerates up to 48 words of skew between the lanes (about 58 ns).
 Skew is the difference between two lanes' positions in their streams at one
@@ -412,6 +414,18 @@ Loss of lock on any lane, or a lane entering its handshake, also returns it to
 DISCARD. Reads already issued are still delivered when a lane only loses lock,
 and are dropped when a lane enters its handshake. The aligned state is visible
 in STATUS.
+
+In ALIGNED the count steps by one (mod 20) at every frame, and the core reads
+the OMFI of every frame at p = 717 on the lane of the hunt's first marker. When
+two frames in a row carry an OMFI below 20 that differs from their count, and
+the second OMFI is one more (mod 20) than the first, the count takes the second
+OMFI, and the next frame is numbered from it. A single wrong OMFI byte
+therefore changes no slot, and a count that moves at frame f is followed from
+frame f + 2. When the OMFI that the hunt reads is wrong, the target and the
+frame after it keep the blocks of the wrong slots, and the third frame is right
+again. As an example, a hunt that reads 4 instead of 12 in frame 19 numbers
+frames 20 and 21 as 5 and 6. They carry 13 and 14, so frame 22 is numbered 15.
+The OMFI check counts nothing and raises no flag.
 
 Reorder
 =======
