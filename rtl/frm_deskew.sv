@@ -2,7 +2,8 @@
 // word. Once all four are locked, each lane reads ahead on its own, commits the words it
 // passes and rewinds to a marker of the target multiframe, and when all four hold one we
 // read them in lockstep from there. Lockstep reads wait for a word on every lane and for
-// the distributor's credit, and the markers are checked again at every frame start.
+// the distributor's credit, and the markers are checked again at every frame start. The
+// slot phase of each frame comes from an OMFI count that is checked against every frame.
 
 module frm_deskew (
   input  logic              clk,
@@ -88,6 +89,11 @@ module frm_deskew (
     endcase
   endfunction
 
+  // (omfi + 1) mod 20, for omfi below 20
+  function automatic logic [4:0] omfi_next(input logic [4:0] omfi);
+    omfi_next = (omfi == 5'd19) ? 5'd0 : omfi + 5'd1;
+  endfunction
+
   mode_t       mode;
   logic        lanes_ready;
   logic        marker_error;
@@ -145,6 +151,12 @@ module frm_deskew (
   logic [9:0]  position;
   logic [7:0]  frame_mfas;
   logic [4:0]  frame_phase;
+  logic [4:0]  next_omfi;
+  logic [4:0]  next_phase;
+  logic        omfi_check;
+  logic        omfi_match;
+  logic        omfi_miss;
+  logic [4:0]  omfi_moved;
 
   logic [READ_LATENCY-1:0]       lock_valid;
   logic [READ_LATENCY-1:0][9:0]  lock_position;
@@ -269,8 +281,15 @@ module frm_deskew (
   // way, which gives the slot phase of the target long before any lane holds it. Its count
   // also opens and closes the windows for stray markers.
   always_ff @(posedge clk) begin
-    if (rst || mode != HUNT) begin
+    if (rst || mode == DISCARD) begin
       omfi_lane <= 2'd0;
+    end else if (mode == HUNT && !target_valid && (|arriving_marker)) begin
+      omfi_lane <= first_lane;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || mode != HUNT) begin
       omfi_count <= 10'd0;
       stray_window <= 1'b1;
       omfi_valid <= 1'b0;
@@ -278,7 +297,6 @@ module frm_deskew (
       target_ready <= 1'b0;
     end else begin
       if (!target_valid && (|arriving_marker)) begin
-        omfi_lane <= first_lane;
         omfi_count <= 10'd1;
       end else if (target_valid && arriving[omfi_lane]) begin
         omfi_count <= omfi_count + 10'd1;
@@ -371,7 +389,7 @@ module frm_deskew (
 
   assign plan_load = prime_step == 3'd1;
   assign plan_advance = (prime_step >= 3'd2) && (prime_step <= 3'd4);
-  assign plan_phase = target_phase;
+  assign plan_phase = (mode == ALIGNED) ? next_phase : target_phase;
 
   assign start_align = (mode == HUNT) && (&held) && (prime_step == PRIMED) && !hunt_fault_seen;
 
@@ -414,15 +432,59 @@ module frm_deskew (
       if (position == LAST_POSITION) begin
         position <= 10'd0;
         frame_mfas <= frame_mfas + 8'd1;
-        if (frame_phase >= 5'd8) begin
-          frame_phase <= frame_phase - 5'd8;
-        end else begin
-          frame_phase <= frame_phase + 5'd12;
-        end
+        frame_phase <= next_phase;
       end else begin
         position <= position + 10'd1;
       end
     end
+  end
+
+  // OMFI count of the next frame. In ALIGNED the omfi register follows the OMFI lane, so
+  // it holds the OMFI of the frame a cycle after its word is delivered, more than 200 reads
+  // before the walker and the frame position take the next phase. Two wrong OMFI in a row
+  // that count on from each other move the count, so a single bit error moves nothing.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      omfi_check <= 1'b0;
+    end else begin
+      omfi_check <= out_valid && (out_position == OMFI_POSITION);
+    end
+  end
+
+  assign omfi_match = omfi_next(omfi) == next_omfi;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_omfi <= 5'd0;
+      omfi_miss <= 1'b0;
+      omfi_moved <= 5'd0;
+    end else if (start_align) begin
+      next_omfi <= omfi_next(omfi_next(omfi));
+      omfi_miss <= 1'b0;
+    end else if (lockstep_issue && position == LAST_POSITION) begin
+      next_omfi <= omfi_next(next_omfi);
+    end else if (omfi_check) begin
+      if (omfi >= 5'd20 || omfi_match) begin
+        omfi_miss <= 1'b0;
+      end else if (omfi_miss && omfi == omfi_moved) begin
+        next_omfi <= omfi_next(omfi);
+        omfi_miss <= 1'b0;
+      end else begin
+        omfi_miss <= 1'b1;
+      end
+      omfi_moved <= omfi_next(omfi);
+    end
+  end
+
+  // Phase of the next frame
+  always_comb begin
+    case (next_omfi)
+      5'd0, 5'd5, 5'd10, 5'd15: next_phase = 5'd0;
+      5'd1, 5'd6, 5'd11, 5'd16: next_phase = 5'd12;
+      5'd2, 5'd7, 5'd12, 5'd17: next_phase = 5'd4;
+      5'd3, 5'd8, 5'd13, 5'd18: next_phase = 5'd16;
+      default:                  next_phase = 5'd8;
+    endcase
   end
 
   // Lockstep reads in flight

@@ -13,8 +13,10 @@ module frm_slot_walker (
 );
 
   localparam logic [7:0] LAST_COLUMN = 8'd238;
+  localparam logic [1:0] LAST_ROW    = 2'd3;
 
   logic [7:0]  column;
+  logic [1:0]  row;
   logic [19:0] slot;
   logic        payload;
 
@@ -26,21 +28,27 @@ module frm_slot_walker (
     end
   end
 
-  // The slot is kept one-hot, and its count carries on across frames
+  // The slot is kept one-hot. Every frame starts at the phase that the deskew gives for
+  // it, which is where the count of the frame before would carry on unless the OMFI moved.
   always_ff @(posedge clk) begin
     if (rst) begin
       column <= 8'd0;
+      row <= 2'd0;
       slot <= 20'd1;
     end else if (load) begin
       column <= 8'd0;
+      row <= 2'd0;
       slot <= 20'd1 << load_phase;
     end else if (advance) begin
       if (column == LAST_COLUMN) begin
         column <= 8'd0;
+        row <= row + 2'd1;
       end else begin
         column <= column + 8'd1;
       end
-      if (payload) begin
+      if (column == LAST_COLUMN && row == LAST_ROW) begin
+        slot <= 20'd1 << load_phase;
+      end else if (payload) begin
         slot <= {slot[18:0], slot[19]};
       end
     end
