@@ -281,7 +281,11 @@ Front end and credit loop
 The deskew issues a lockstep read when all four buffers hold a word and the
 distributor's ``credit_ok`` is 1. A slot walker runs three reads ahead of the
 deskew, so the distributor knows what the next two reads give each instance
-and registers the credit decision for the next read a cycle early. Each
+and registers the credit decision for the next read a cycle early. The deskew
+gives the walker and the frame position the slot phase of the next frame, from
+an OMFI count that it checks at word 717 of every frame. That check ends more
+than 200 reads before the walker starts the next frame, so a moved count never
+meets a walker that is already past the frame start. Each
 instance has 14 credits, one per unit of its payload queue. A read is debited
 at once by the units it will deliver, and an assembler returns credit as it
 takes units out of its queue. A read that the deskew cancels on the way is
