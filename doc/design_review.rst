@@ -420,12 +420,12 @@ specification, and the rest the documents alone.
        An OMFI of 20 to 31 had no stated outcome.
      - serious
      - Word 956 of the first marker's lane must be a marker of the target,
-       and an OMFI of 20 or more restarts the hunt. A bit error in the OMFI
-       byte itself still misnumbers the slots until the next realignment,
-       because the OMFI is read once per alignment and no alarm may be
-       added (interface specification, Deskew).
+       and an OMFI of 20 or more restarts the hunt. From release 2.2 the
+       count is checked against the OMFI of every aligned frame, so a bit
+       error in the OMFI that the hunt reads misnumbers two frames, and one
+       in any later OMFI none (interface specification, Deskew).
      - unit bench runs ``first_next`` and ``omfi_range``
-       (``tests/unit/frontend.mk``)
+       (``tests/unit/frontend.mk``), bench run ``omfi_follow``
    * - V2
      - A payload block can carry 6F 6F 6F 14 14 14 in bytes 0 to 5, for
        example a mapped client's own FAS, which can recur at the same place

@@ -366,7 +366,10 @@ until all four have locked and deskewed.
 The host sends each slice as ITU-T G.709 defines it, every byte most significant bit first
 and the OMFI counting 0 to 19 in row 4 of the OPUC overhead, because the block locks to the
 FAS in that order and numbers the tributary slots from the OMFI (interface specification,
-Slice frame and Tributary slot of a payload block).
+Slice frame and Tributary slot of a payload block). The block checks its own OMFI count against
+every frame. When the host's OMFI count moves, the partly equipped lanes give the wrong blocks
+for two frames and the lanes stay aligned. A single corrupted OMFI byte changes no block
+(interface specification, Deskew).
 
 Clock gates
 ===========
