@@ -368,8 +368,9 @@ and the OMFI counting 0 to 19 in row 4 of the OPUC overhead, because the block l
 FAS in that order and numbers the tributary slots from the OMFI (interface specification,
 Slice frame and Tributary slot of a payload block). The block checks its own OMFI count against
 every frame. When the host's OMFI count moves, the partly equipped lanes give the wrong blocks
-for two frames and the lanes stay aligned. A single corrupted OMFI byte changes no block
-(interface specification, Deskew).
+for two frames and the lanes stay aligned. A single corrupted OMFI byte changes no block,
+unless it is the one that the hunt reads, which also costs two frames (interface
+specification, Deskew).
 
 Clock gates
 ===========
