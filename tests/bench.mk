@@ -5,9 +5,9 @@
 BENCH_DIR ?= build/bench
 BENCH_CPUS ?= 0-3
 BENCH_PERIOD_NS ?= 0.914
-# The last five also run as later phases of floor, 300g, lane_reset and marker_loss, which
+# The last six also run as later phases of floor, 300g, lane_reset and marker_loss, which
 # sign-off runs; on their own they are quicker to repeat
-BENCH_TESTS ?= workload line_rate floor 200g 300g core_reset lane_reset changes config marker_loss slip meeting byte_order omfi_slots hunt_hold first_mfas bursts
+BENCH_TESTS ?= workload line_rate floor 200g 300g core_reset lane_reset changes config marker_loss slip meeting byte_order omfi_slots hunt_hold first_mfas bursts omfi_follow
 BENCH_RTL ?= -f rtl/sim_models.f -f rtl/files.f
 BENCH_CELL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 BENCH_CELLS = $(addprefix -v $(BENCH_CELL_DIR)/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
