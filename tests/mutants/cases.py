@@ -23,8 +23,8 @@ import sys
 # differs catches it), and a control group that breaks a rule must come out different, which
 # shows that the traces would see the mutant.
 #
-# "builds" gives the mutant's number in each build's draw of release 2.1 (mutants.csv in the
-# sign-off's mutants folder of fuling_frm and fuling_frm_400g). A case whose mutant the 2.1
+# "builds" gives the mutant's number in each build's draw of release 2.2 (mutants.csv in the
+# sign-off's mutants folder of fuling_frm and fuling_frm_400g). A case whose mutant the 2.2
 # draws no longer hold names it by its 2.0 number and stays as a regression run.
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
@@ -189,7 +189,7 @@ CASES = [
     {
         "name": "gate-without-reset",
         "kind": "compare",
-        "builds": {"fuling_frm_400g": 108},
+        "builds": {"fuling_frm_400g": 109},
         "change": "instance 3's clock gate enable without its reset term "
                   "(rst stuck at 0 in 'rst || four_active', in the logic of u_interleaver.g_gate[3].u_gate.enable)",
         "rtl": TOP_RTL,
