@@ -112,9 +112,11 @@ export CLOSURE_ROUNDS ?= 6
 # of HOLD_CELLS (the fastest first) at its register, where setup keeps
 # HOLD_CELL_SETUP_FLOOR ps. The target is sign-off's 10 ps at FF plus the
 # 1 ps by which sign-off read the configuration response bits worse than the
-# flow at 800 ps, and 1 ps more. On those bits sign-off read setup 5 to 8 ps
-# better than the flow, so the floor is lower than SETUP_TARGET. An SLVT
+# flow at 800 ps, and 1 ps more. The floor is the setup target. With a floor
+# of 0 the four-instance layout of 2.2 took 23 hold cells on those bits, and
+# sign-off read four of them 4.8 to 6.6 ps worse in setup than the flow, down
+# to -4.7 ps at 800 ps, where earlier layouts had read them better. An SLVT
 # buffer costs the least setup for its hold, about 16 ps at SS for 9 ps at FF.
 export HOLD_CELL_TARGET ?= 12
-export HOLD_CELL_SETUP_FLOOR ?= 0
+export HOLD_CELL_SETUP_FLOOR ?= 12
 export HOLD_CELLS ?= BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R
