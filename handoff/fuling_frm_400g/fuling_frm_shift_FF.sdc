@@ -6,7 +6,7 @@
 #
 #   clock            early      late      mean    source            register
 #                                                  early      late
-#   shift_core    210.3178  246.0311  228.1736   40.8672   47.5641  u_interleaver.g_instance[1].u_gearbox.upper_word[38]$_DFF_P_/CLK
+#   shift_core    210.3178  246.0311  228.1734   40.8672   47.5641  u_interleaver.g_instance[1].u_gearbox.upper_word[38]$_DFF_P_/CLK
 #   shift_lane0   126.7426  147.3057  137.0111   77.0940   87.9658  u_receiver0.shifted_data[160]$_DFF_P_/CLK
 #   shift_lane1   165.2054  190.6843  177.9436  116.6998  132.3133  u_receiver1.aligned_data[45]$_DFF_P_/CLK
 #   shift_lane2   199.6125  228.5066  214.0583  147.5471  166.6454  u_receiver2.word_previous[114]$_DFFE_PP_/CLK

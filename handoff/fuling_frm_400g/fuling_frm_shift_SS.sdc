@@ -6,7 +6,7 @@
 #
 #   clock            early      late      mean    source            register
 #                                                  early      late
-#   shift_core    356.7022  422.0366  389.3698   86.7982  100.9178  u_interleaver.g_instance[1].u_gearbox.upper_word[31]$_DFF_P_/CLK
+#   shift_core    356.7022  422.0366  389.3695   86.7982  100.9178  u_interleaver.g_instance[1].u_gearbox.upper_word[31]$_DFF_P_/CLK
 #   shift_lane0   242.5462  282.8466  262.7063  161.5000  184.2290  u_receiver0.in_data[40]$_DFF_P_/CLK
 #   shift_lane1   324.8326  376.5277  350.6803  245.7132  278.6174  u_receiver1.in_data[14]$_DFF_P_/CLK
 #   shift_lane2   396.3473  454.0645  425.2022  311.7071  351.9402  u_receiver2.in_data[117]$_DFF_P_/CLK

@@ -6,7 +6,7 @@
 #
 #   clock            early      late      mean    source            register
 #                                                  early      late
-#   shift_core    263.2970  308.4504  285.8757   57.2992   66.6678  u_interleaver.g_instance[1].u_buffer.ram_write_data[154]$_DFF_P_/CLK
+#   shift_core    263.2970  308.4504  285.8755   57.2992   66.6678  u_interleaver.g_instance[1].u_buffer.ram_write_data[154]$_DFF_P_/CLK
 #   shift_lane0   168.0404  195.6734  181.8559  107.0006  122.0800  u_receiver0.shifted_data[163]$_DFF_P_/CLK
 #   shift_lane1   222.0981  256.2667  239.1834  162.3454  184.1350  u_receiver1.fas_hit[7]$_DFF_P_/CLK
 #   shift_lane2   269.9707  309.0094  289.4965  205.9657  232.6645  u_receiver2.aligned_data[72]$_DFF_P_/CLK
