@@ -57,6 +57,11 @@ run  instances  RTL      stage         WNS (ps)             TNS             hold
 35   4          9af6c17  sign-off (3)  +13.2                0               +12.6               as above                  as above   as above
 36   4          9af6c17  sign-off      +124.1               0               +12.7               125 edges, free           0          14,431
 36   4          9af6c17  sign-off (3)  +13.6                0               +12.7               as above                  as above   as above
+37   3          7e1e91e  sign-off      +19.0                0               +12.0               237 edges, free           0          12,144
+37   4          7e1e91e  slack check   +105.8               0               +10.2               64 edges, free            0          --
+37   4          7e1e91e  slack (3)     -4.7                 -13.4           +10.2               as above                  as above   as above
+38   4          7e1e91e  sign-off      +117.1               0               +7.7                64 edges, free            0          14,430
+38   4          7e1e91e  sign-off (3)  +6.6                 0               +7.7                as above                  as above   as above
 ===  =========  =======  ============  ===================  ==============  ==================  ========================  =========  ===============
 
 (1) before the clock tree, on macro inputs only. (2) design area with the macros. (3) the same
@@ -101,3 +106,11 @@ four-instance layout with a window buffer in its core tree, whose figures are th
 release run of 2.1 at commit 4318896; that run gave run 35's figures again for the default
 build. All five are in "Run 16: the 2.1 layouts (runs 32 to 36)". Runs 32 and 33 give the
 flow's own figures.
+
+Release 2.2 has runs 37 and 38, in "Run 17: the 2.2 layouts (runs 37 and 38)". Run 37 is the
+pair of layouts of the 2.2 RTL. Its default layout is the release layout, and its
+four-instance layout failed sign-off's slack check at 800 ps on four configuration response
+bits behind hold cells, in a release run that was stopped there; its figures are those of
+that run's timing reports. Run 38 is the four-instance layout with the closure step's setup
+floor at 12 ps. The figures of run 37's default layout and of run 38 are those of the
+release run of 2.2 at commit 2482e2e, where the four-instance levels failed the record check alone.
