@@ -108,7 +108,7 @@ fuling_frm_400g,power_mw,121.289
 fuling_frm_400g,setup_slack_ns,0.123731
 fuling_frm_400g,synth_cells,63630
 fuling_frm_400g,timed_endpoints,99016
-fuling_frm_400g,wire_length_um,768432
+fuling_frm_400g,wire_length_um,784632
 fuling_frm_400g_fast,bench_accepted_bits_per_cycle,512
 fuling_frm_400g_fast,bench_fec_latency_cycles,7
 fuling_frm_400g_fast,bench_fewest_requests_per_1000,830
@@ -163,4 +163,4 @@ fuling_frm_400g_fast,power_mw,130.879
 fuling_frm_400g_fast,setup_slack_ns,0.013231
 fuling_frm_400g_fast,synth_cells,63630
 fuling_frm_400g_fast,timed_endpoints,99016
-fuling_frm_400g_fast,wire_length_um,768432
+fuling_frm_400g_fast,wire_length_um,784632
