@@ -157,12 +157,13 @@ report-selftest: gate-placement-selftest enable-share-selftest
 # parasitics and the shift constraints. The RVT and LVT SEQ views come from a
 # sign-off run's copies, as in the timing sessions, so SIGNOFF_OUT must name a
 # run that has them. The two builds' figures go into one table:
-#   make shift-power BUILD=fuling_frm SIGNOFF_OUT=build/signoff-eco
-#   make shift-power BUILD=fuling_frm_400g SIGNOFF_OUT=build/signoff-eco-400g
-#   make shift-power-table
+#   make shift-power BUILD=fuling_frm SIGNOFF_OUT=build/signoff-fuling_frm
+#   make shift-power BUILD=fuling_frm_400g SIGNOFF_OUT=build/signoff-fuling_frm_400g
+#   make shift-power-table SHIFT_POWER_RELEASE=2.2
 SHIFT_POWER_OUT = build/report/shift-power
 SHIFT_POWER_ACTIVITY ?= $(CHECKS_OUT)/scan_shift/shift.vcd.gz
-SHIFT_POWER_TABLE = runs/power-shift-2.0.rst
+SHIFT_POWER_RELEASE ?=
+SHIFT_POWER_TABLE = runs/power-shift-$(SHIFT_POWER_RELEASE).rst
 SHIFT_SDC = constraints/fuling_frm_shift.sdc
 # Every net of the netlist is a wire in the dump, so nearly all must match.
 SHIFT_POWER_FLOOR = 98
@@ -190,7 +191,8 @@ shift-power:
 	  >> $(SHIFT_POWER_OUT)/$(BUILD)/power.tsv
 
 shift-power-table:
-	$(REPORT_PYTHON) signoff/report/shift_power.py \
+	@[ -n "$(SHIFT_POWER_RELEASE)" ] || { echo "shift-power-table: give SHIFT_POWER_RELEASE, as 2.2, which names the table"; exit 1; }
+	$(REPORT_PYTHON) signoff/report/shift_power.py --layouts "$(SHIFT_POWER_RELEASE) layouts" \
 	  $(foreach build,fuling_frm fuling_frm_400g,--figures $(build)=$(SHIFT_POWER_OUT)/$(build)/power.tsv) --rst $(SHIFT_POWER_TABLE)
 
 # The power session on its bad inputs under tests/cases/shift_power: a missing
