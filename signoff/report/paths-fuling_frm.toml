@@ -1,121 +1,121 @@
 # Commentary on the worst paths of the default build: what limits each and what we would try next
 
 [core_clk.setup]
-path = "u_interleaver.g_instance[0].u_gearbox.byte_offset[4]$_DFF_P_ -> u_interleaver.g_instance[0].u_gearbox.take[232]$_DFF_P_"
-limit = "Instance 0's gearbox shifts the two selected words down by the registered byte offset into take. The top offset bit, byte_offset[4] (an LVT SDFHx4, 62 ps), passes two INVx4 and a BUFx3 from repair, and then three OR2x2 of the shifter's select logic drive 14, 10 and 8 loads (11.4, 13.8 and 13.6 fF) with up to 86 ps of slew, 229 ps together. An OA332 and an INVx1 pick the byte (113 ps), and an AO331x2, an AO221x2 and a BUFx2 from repair each drive 13 to 17 fF of route towards take[232] (223 ps, then 19 ps of wire into the flop), 707 ps from the clock pin in all. The pin slew of 125 ps raises the flop's setup time to 53 ps. The launch clock comes 54 ps after the capture clock, 32 ps once the shared part of the tree is credited. The next take endpoint, take[37] from byte_offset[3], has +113.8 ps. The worst clock gate enable, clockgate$_413/ENA from u_distributor.delivered_start[1], has +84.3 ps in sign-off and is tighter than this path."
-next = "Nothing is needed at 94 ps. Registering the decoded shift amount in place of byte_offset would take most of the 229 ps of the OR2 stages out, at the cost of more flops. That is an RTL change and waits for the next base layout."
+path = "u_config.active_modulation[1]$_DFFE_PP_ -> u_interleaver.g_instance[1].u_assembler.u_queue.queued[3]$_DFF_P_"
+limit = "Instance 1's payload queue adds the units pushed and popped to its fill count, and the units pushed are the distributor's share for the active modulation. active_modulation[1] (an LVT SDFHx4 behind the inferred gate clockgate$_11) drives 15.9 fF of route with 67 ps of slew in 76 ps, and a BUFx6f, an INVx6 and a BUFx12f from repair take another 84 ps to reach an AO32x2 with 6 loads (77 ps). The share and the count then run through thirteen small cells (three full adders, two MAJ, OR2, OA33, XOR and AND2 among them) on 0.5 to 2.9 fF each, 505 ps to queued[3], 742 ps from the clock pin in all. The launch clock comes 58 ps after the capture clock, 38 ps once the shared part of the tree is credited. The next endpoints are instance 2's queued[2] and queued[3] from u_distributor.delivered_start[1] (+90.3 and +94.7 ps), and the worst clock gate enable, clockgate$_242/ENA from active_modulation[1], has +106.2 ps in sign-off."
+next = "Nothing is needed at 87 ps. A copy of the active count registered in the distributor, next to its users, would take most of the 160 ps between the clock pin and the AO32x2 out. The count then follows a modulation change one cycle later, so it is an RTL change and waits for the next base layout."
 
 [core_clk.hold]
-path = "u_interleaver.g_instance[1].u_gearbox.window[1][198]$_DFFE_PP_ -> u_interleaver.g_instance[1].u_gearbox.upper_word[208]$_DFF_P_"
-limit = "A scan hop from QN straight into SI inside instance 1's gearbox, from a window register behind the inferred gate clockgate$_89 to an ungated upper_word register. The capture clock comes 28 ps after the launch clock at FF, 13 ps once the shared part of the tree is credited, and clock to output takes 39 ps. This is the build's worst hold and the sign-off record's +12.2 ps. The next endpoints are scan hops in the interleaver at +12.9 to +13.1 ps, and the worst hold at a macro pin, the write enable of instance 2's frame buffer RAM, has +14.0 ps (e). The same hop is the worst hold path in shift mode."
-next = "Nothing is needed at 12 ps, which is above the flow's 10 ps target. Stitching the gearbox chain so that consecutive flops share a gate would take the skew out of hops like this one."
+path = "u_interleaver.g_instance[0].u_gearbox.window[2][39]$_DFFE_PP_ -> u_interleaver.g_instance[0].u_buffer.read_data[205]$_DFF_P_"
+limit = "A scan hop from QN straight into SI inside instance 0, from a gearbox window register behind the inferred gate clockgate$_48 to an ungated frame buffer register. The capture clock comes 37 ps after the launch clock at FF, 17 ps once the shared part of the tree is credited, and clock to output takes 43 ps into 2.7 fF. The next endpoints are scan hops in the queues and gearboxes of instances 0 to 2 at +12.5 to +12.9 ps. The worst hold at a macro pin of the core, the address of instance 2's frame buffer RAM, has +16.4 ps (e)."
+next = "Nothing is needed at 12 ps, which is above the flow's 10 ps target. Stitching the chain so that a hop stays between registers behind the same gate would take the skew out of hops like this one."
 
 [rxclk0.setup]
 path = "u_receiver0.byte_offset[0]$_DFFE_PP_ -> u_lane_buffer0.wr_ptr[5]$_SDFF_PP0_"
-limit = "byte_offset[0] (an LVT SDFHx4) drives 26 loads itself (21.2 fF, 70 ps of slew) in 87 ps, and an INVx5 with 21 loads (15.8 fF) and an AND2 with 9 more follow, 179 ps after the clock pin. The FAS select and the marker check then set the write enable, and the carry of lane buffer 0's write pointer follows, 18 cells and 652 ps of the 1216 ps period in all."
-next = "Nothing is needed at 492 ps. Taking the 26 loads off the flop's output would take part of the 179 ps out if the lane clock ever rose."
+limit = "byte_offset[0] (an RVT SDFHx4, 86 ps) feeds an INVx6 with 46 loads (28.7 fF, 83 ps of slew), and a BUFx3 and an INVx3 from repair carry it on to the FAS select, 208 ps after the clock pin. The select fas_hit[byte_offset] takes three cells (OA331, OA33 and OA331, 161 ps), and the marker check, the write enable and the carry of lane buffer 0's write pointer follow, 17 cells and 757 ps of the 1216 ps period in all. wr_ptr[6] follows at +398.5 ps."
+next = "Nothing is needed at 390 ps. Splitting the 46 loads of the INVx6 would take part of its 42 ps and of the 80 ps of the two repair buffers behind it if the lane clock ever rose."
 
 [rxclk0.hold]
-path = "u_lane_buffer0.wr_ptr[2]$_SDFF_PP0_ -> u_lane_buffer0.u_regfile_low"
-limit = "Lane buffer 0's wr_ptr[2] reaches bit 2 of the low register file's write address through an INVx2 and a BUFx6f from repair that drives 21.5 fF, 79 ps after its clock at FF. The low macro's write clock comes through a dedicated BUFx16f (sram_clock_buffer_5) 12.9 ps after the launch clock, 6.6 ps once the shared part of the tree is credited. With the macro's 50 ps hold time, which comes from its typical-only view, 14.1 ps remain (e). The next rxclk0 endpoint has +14.5 ps."
-next = "Nothing is needed at 14 ps (e)."
+path = "u_receiver0.word_previous[116]$_DFFE_PP_ -> u_receiver0.aligned_data[124]$_DFF_P_"
+limit = "A scan hop from QN straight into SI, with the capture clock 14.5 ps after the launch clock at FF, 7.4 ps once the shared part of the tree is credited, and 37 ps from clock to output. The next rxclk0 endpoints are scan hops at +14.3 and +14.7 ps."
+next = "Nothing is needed at 14 ps. A hold cell in the hop would cover a later change to the tree."
 
 [rxclk1.setup]
-path = "u_receiver1.fas_hit[1]$_DFF_P_ -> u_lane_buffer1.wr_ptr[5]$_DFF_P_"
-limit = "fas_hit[1] drives 5 loads with 72 ps of slew in 114 ps. The marker select fas_hit[byte_offset] takes six cells (AO21, OA21, AO332, OA21, AO332 and OAI21), to 271 ps after the clock pin, and the marker check, the write enable and the carry of lane buffer 1's write pointer follow, 18 cells and 620 ps in all."
-next = "Nothing is needed at 519 ps. Computing wr_ptr + 1 ahead and letting the enable pick it in the last cell would take the carry levels out."
+path = "u_receiver1.byte_offset[0]$_DFFE_PP_ -> u_lane_buffer1.wr_ptr[5]$_DFF_P_"
+limit = "byte_offset[0] (an LVT SDFHx4, 61 ps) drives an INVx4 with 17 loads (17.5 fF, 70 ps of slew), which drives an INVx8 from repair with 42 more (26.7 fF), 146 ps after the clock pin. The FAS select takes six cells (AO21, OA21, AO332, OA21, AO332 and OAI21), to 380 ps after the clock pin, and the marker check, the write enable and the carry of lane buffer 1's write pointer follow, 21 cells and 736 ps in all. word_count[8] follows at +413.5 ps."
+next = "Nothing is needed at 408 ps. Computing wr_ptr + 1 ahead and letting the enable pick it in the last cell would take the AND2 levels of the carry out."
 
 [rxclk1.hold]
-path = "u_receiver1.aligned_data[61]$_DFF_P_ -> u_receiver1.aligned_data[52]$_DFF_P_"
-limit = "A scan hop from QN straight into SI, with the capture clock 13.5 ps after the launch clock at FF."
+path = "u_receiver1.shifted_data[1]$_DFF_P_ -> u_receiver1.word_previous[54]$_DFFE_PP_"
+limit = "A scan hop from QN straight into SI, with the capture clock 14.8 ps after the launch clock at FF, 8.6 ps once the shared part of the tree is credited. The next rxclk1 endpoints are scan hops at +14.7 ps."
 next = "Nothing is needed at 15 ps. A hold cell in the hop would cover a later change to the tree."
 
 [rxclk2.setup]
-path = "u_receiver2.byte_offset[1]$_DFFE_PP_ -> u_lane_buffer2.wr_ptr[5]$_DFF_P_"
-limit = "byte_offset[1] drives a BUFx3 from repair with 24 loads (16.6 fF, 69 ps of slew), 144 ps after the clock pin. The FAS select and the marker check follow, and an OA21x2 drives 6 loads on 12.8 fF with 104 ps of slew (79 ps) before the carry of lane buffer 2's write pointer, 16 cells and 809 ps in all. Lane 2 is the slowest of the four receivers, 32 ps behind lane 3."
-next = "Nothing is needed at 341 ps. Stronger drivers for the BUFx3's 24 loads and the OA21x2's route would take part of the 138 ps of those two stages."
+path = "u_receiver2.byte_offset[1]$_DFFE_PP_ -> u_lane_buffer2.wr_ptr[6]$_DFF_P_"
+limit = "byte_offset[1] (an RVT SDFHx4) drives 5 loads itself (16.6 fF, 70 ps of slew) in 114 ps, and an INVx2 from repair and an OR2x2 with 5 loads bring it to the FAS select, which takes four cells (OA33, OA331, OA33 and OA331) to 353 ps after the clock pin. The marker check ends in an AND2x6 with 4 loads (13.3 fF, 48 ps), and the carry of lane buffer 2's write pointer follows, 17 cells and 689 ps in all. Lane 2 is the fastest of the four receivers, 39 ps ahead of lane 1."
+next = "Nothing is needed at 447 ps."
 
 [rxclk2.hold]
-path = "u_receiver2.aligned_data[105]$_DFF_P_ -> u_receiver2.shifted_data[3]$_DFF_P_"
-limit = "A scan hop from QN straight into SI, with the capture clock 16.4 ps after the launch clock at FF."
-next = "Nothing is needed at 16 ps. A hold cell in the hop would cover a later change to the tree."
+path = "u_receiver2.aligned_data[9]$_DFF_P_ -> u_lane_buffer2.u_regfile_low"
+limit = "Bit 9 of receiver 2's aligned word reaches the write data of lane buffer 2's low register file through an INVx1 that drives 6.6 fF, 72 ps after its clock at FF. The macro's write clock comes through a dedicated BUFx16f (sram_clock_buffer_13) 8.9 ps after the launch clock, 2.4 ps once the shared part of the tree is credited. With the macro's 50 ps hold time, which comes from its typical-only view, 12.0 ps remain (e). This is the build's worst hold and the sign-off record's +12.0 ps. The next endpoints are write data bits 6 and 13 of the same macro at +12.7 and +12.8 ps (e), and the first register endpoint of rxclk2 is a scan hop at +14.5 ps."
+next = "Nothing is needed at 12 ps (e). A hold cell on the write data pins would cover a later change to the macro's clock buffer."
 
 [rxclk3.setup]
-path = "u_receiver3.byte_offset[1]$_DFFE_PP_ -> u_receiver3.word_count[6]$_DFFE_PP_"
-limit = "byte_offset[1] drives only an INVx1, which drives an INVx8 with 52 loads (42.2 fF), and that an INVx11 with 39 more (23.1 fF), 217 ps after the clock pin, to select the FAS compare result. The marker check then sets the word counter's next value, and word_count[6] takes it in 15 cells and 763 ps."
-next = "Nothing is needed at 373 ps. A stronger inverter in place of the INVx1 in front of the INVx8 would take part of the 217 ps out."
+path = "u_receiver3.byte_offset[0]$_DFFE_PP_ -> u_lane_buffer3.wr_ptr[5]$_DFF_P_"
+limit = "byte_offset[0] (an RVT SDFHx4, 80 ps) drives a BUFx6f from repair with 8 loads (19.3 fF, 57 ps of slew), and an INVx1 and an OR2x2 with 5 loads bring it to the FAS select, which takes four cells (OA22, OA331, OA33 and OA211) to 394 ps after the clock pin. The marker check and the carry of lane buffer 3's write pointer follow through three AND2x4, 17 cells and 768 ps in all. Lane 3 is the slowest of the four receivers, and wr_ptr[4] follows at +381.7 ps."
+next = "Nothing is needed at 378 ps. The path is long in cells rather than in loads, so fewer levels in the marker check and a precomputed pointer increment would be the steps if the lane clock ever rose."
 
 [rxclk3.hold]
-path = "u_receiver3.shifted_data[39]$_DFF_P_ -> u_receiver3.shifted_data[33]$_DFF_P_"
-limit = "A scan hop from QN straight into SI, with the capture clock 14.0 ps after the launch clock at FF."
+path = "u_receiver3.word_previous[18]$_DFFE_PP_ -> u_receiver3.word_previous[16]$_DFFE_PP_"
+limit = "A scan hop from QN straight into SI, with the capture clock 13.5 ps after the launch clock at FF, 6.9 ps once the shared part of the tree is credited. The next rxclk3 endpoints are scan hops at +14.7 and +15.0 ps."
 next = "Nothing is needed at 15 ps. A hold cell in the hop would cover a later change to the tree."
 
 [crossings.setup]
-path = "u_lane_reset_sync2.u_reset_sync -> u_lane_buffer2.u_lane_reset_sync.sync_meta$_DFF_P_"
-limit = "The output of lane 2's reset synchronizer is also the lane's reset net, so the crossing into the core's synchronizer carries the reset buffering: the synchronizer's output (112 ps), an INVx1, a BUFx2 from repair with 14 loads (10.4 fF) and an INVx2 from repair that drives 8 loads (12.1 fF) with 98 ps of slew, 300 ps of the 600 ps bound. The next crossings are lane 1's reset at +353.6 ps and lane 0's lock flag at +354.8 ps."
-next = "Nothing is needed at 269 ps. A separate flop copy of the reset for the crossing would take the buffering out of it."
+path = "lane3_rst_n -> u_lane_reset_sync3.u_reset_sync_meta"
+limit = "The lane3_rst_n pin is on the left edge of the die (at 0, 63.8 um), and lane 3's reset synchronizer is placed near the lower right corner (221.9, 7.3 um), so the reset crosses the whole block. The route carries the input buffer and 12 buffers from repair (BUFx3 to BUFx6f and three HB1xp67, all but one with a single load, 27 to 43 ps each), and the set input of the first stage sees the edge 421 ps after the pin, with a 20 ps recovery time, against the 600 ps bound. The same port reaches the second stage's reset at +236.1 ps, and lane 2's reset follows at +299.5 ps."
+next = "Nothing is needed at 199 ps. If the bound ever tightened, lane 3's reset synchronizer could be placed near the pin, which moves the long route onto the synchronized reset and its lane period."
 
 [gray.setup]
 path = "u_lane_buffer1.wr_gray[6]$_DFF_P_ -> u_lane_buffer1.u_wr_gray_sync.gray_sync_meta[6]$_DFF_P_"
-limit = "Clock to output of lane buffer 1's wr_gray[6] (110 ps) and one INVx1 into the core's first synchronizer stage, 144 ps of the 600 ps bound. The bus's skew limit is the closer one, since the clock table of the same run gives this bus 27.4 ps of skew against its 120 ps limit, the most of the eight buses."
+limit = "Clock to output of lane buffer 1's wr_gray[6] (129 ps into 6.7 fF) and one INVx1 into the core's first synchronizer stage, 167 ps of the 600 ps bound. The bus's skew limit is the closer one, since the clock table's Gray check on the same run's parasitics gives this bus 52.3 ps of skew against its 120 ps limit, the most of the eight buses."
 next = "Nothing is needed."
 
 [lane_inputs.setup]
-path = "lane2_data[100] -> u_receiver2.in_data[100]$_DFF_P_"
-limit = "The 550 ps budget counts from the rxclk2 edge at the pin, and the capture clock comes 115 ps after that edge through lane 2's tree. The bit then spends 399 ps in its port buffer, the HB1 input buffer and six hold cells (three HB3 and three HB1, 339 ps of them at SS). The worst inputs of the other lanes have +333.5 ps (lane 3), +335.6 ps (lane 1) and +340.0 ps (lane 0) in sign-off."
-next = "Nothing is needed at 324 ps. The worst lane hold slack is 36 ps, so some of these cells could go if the budget ever tightened."
+path = "lane1_data[74] -> u_receiver1.in_data[74]$_DFF_P_"
+limit = "The 550 ps budget counts from the rxclk1 edge at the pin, and the capture clock comes 109 ps after that edge through lane 1's tree. The bit then spends 406 ps in its port buffer, an HB1 input buffer and six hold cells (two HB4 and four HB1, 342 ps of them at SS). The worst inputs of the other lanes have +313.8 ps (lane 2), +316.9 ps (lane 0) and +321.9 ps (lane 3) in sign-off."
+next = "Nothing is needed at 313 ps. The worst lane hold slack is 41 ps, so some of the hold cells could go if the budget ever tightened."
 
 [lane_inputs.hold]
-path = "lane2_data[45] -> u_receiver2.in_data[45]$_DFF_P_"
-limit = "With no minimum input delay the bit leaves with the rxclk2 edge at the pin and meets a capture clock 80 ps later through lane 2's tree, so its port buffer, an HB1 input buffer and four hold cells (an HB4, an HB3 and two HB1, 94 ps at FF) stand before the flop. The other lanes' worst inputs have +38.4 to +39.3 ps."
-next = "Nothing is needed at 36 ps. Less insertion delay in the lane trees would let hold cells go and give the setup side back."
+path = "lane3_data[0] -> u_receiver3.in_data[0]$_DFF_P_"
+limit = "With no minimum input delay the bit leaves with the rxclk3 edge at the pin and meets a capture clock 81 ps later through lane 3's tree, so its port buffer, an HB1 input buffer and three hold cells (two HB4 and an HB1, 91 ps at FF) stand before the flop. The other lanes' worst inputs have +41.9 ps (lane 1), +42.5 ps (lane 0) and +43.4 ps (lane 2)."
+next = "Nothing is needed at 41 ps. Less insertion delay in the lane trees would let hold cells go and give the setup side back."
 
 [fec_req.setup]
-path = "fec_req -> u_interleaver.request[0]$_DFF_P_"
-limit = "fec_req counts 365 ps from the late arrival at the reference register, the one nearest the mean, which at SS is instance 2's frame buffer flop ram_write_data[26] behind the instance gate (357.5 ps). A BUFx3 at the pin drives 13.0 fF (46 ps), an AND2 drives 14.5 fF with 97 ps of slew (83 ps), and a BUFx3 from repair drives 19.9 fF with 18 ps of wire into request[0] (89 ps), 223 ps in all with one or two loads per stage. The flop's clock comes 62 ps before the reference, and its pin slew of 104 ps raises its setup time to 50 ps. carries_data[0] follows at +229.3 ps."
-next = "Nothing is needed at 187 ps. Placing the request flops nearer the fec_req pin would take most of the route out."
+path = "fec_req -> u_interleaver.carries_data[0]$_DFF_P_"
+limit = "fec_req counts 365 ps from the late arrival at the reference register, the one nearest the mean, which at SS is a queue register of instance 0 behind clockgate$_172 (353.1 ps). The BUFx2 port buffer drives 10.5 fF with 87 ps of slew (58 ps), the HB1xp67 input buffer takes 70 ps, and an AND2 and an AND3 lead into carries_data[0] (83 ps), 217 ps in all with one or two loads per stage. The flop's clock comes 62 ps before the reference, and its setup time is 32 ps. request[0] follows at +251.7 ps."
+next = "Nothing is needed at 211 ps. A BUFx2 in place of the HB1xp67 input buffer would take part of its 70 ps."
 
 [fec_req.hold]
-path = "fec_req -> u_interleaver.carries_data[0]$_DFF_P_"
-limit = "At FF the reference register is instance 2's gearbox flop lower_word[28], also behind the instance gate. fec_req leaves at its early arrival (181.1 ps) and reaches carries_data[0] 84.5 ps later through the BUFx3, the AND2 and an AND3, while that flop's clock comes 25 ps after the reference."
-next = "Nothing is needed at 47 ps. The long route covers the hold check, so no hold cell was needed."
+path = "fec_req -> u_interleaver.request[0]$_DFF_P_"
+limit = "At FF the reference register is a queue register of instance 1 behind clockgate$_289. fec_req leaves at its early arrival (182.8 ps) and reaches request[0] 71 ps later through the port buffer, the input buffer and the AND2, while that flop's clock comes 24 ps after the reference. carries_data[0] follows at +43.3 ps."
+next = "Nothing is needed at 32 ps. The route from the pin covers the hold check, so no hold cell was needed."
 
 [fec_outputs.setup]
-path = "u_interleaver.fec_data[456]$_DFF_P_ -> fec_data[456]"
-limit = "Clock to output of fec_data[456] (123 ps into 5.3 fF), then an INVx1 that drives 13.0 fF of route with 168 ps of slew (88.5 ps) and an HB1xp67 output buffer (97 ps, with 113 ps of slew at the pin), 310 ps of the 460 ps budget from a flop clocked 8.1 ps before the reference. fec_data[1] and fec_data[436] follow at +131.4 and +136.0 ps."
-next = "Nothing is needed at 124 ps. A BUFx2 output buffer and a stronger inverter at the flop would take most of the 187 ps behind the flop."
+path = "u_interleaver.fec_data[367]$_DFF_P_ -> fec_data[367]"
+limit = "Clock to output of fec_data[367] (an SDFHx2, 116 ps), then an INVx1 that drives 11.8 fF of route with 154 ps of slew (77 ps) and an HB1xp67 output buffer (118 ps, with 119 ps of slew at the pin), 313 ps of the 460 ps budget from a flop clocked 0.5 ps before the reference. fec_data[328] and fec_data[61] follow at +126.1 and +126.4 ps."
+next = "Nothing is needed at 114 ps. A BUFx2 output buffer and a stronger inverter at the flop would take most of the 195 ps behind the flop."
 
 [fec_outputs.hold]
-path = "u_interleaver.fec_data[158]$_DFF_P_ -> fec_data[158]"
-limit = "Clock to output of fec_data[158], an INVx1 and a BUFx2 output buffer, 67 ps after a flop clock 3.8 ps before the reference's early arrival, against a zero minimum budget."
+path = "u_interleaver.fec_data[318]$_DFF_P_ -> fec_data[318]"
+limit = "Clock to output of fec_data[318], an INVx1 and the HB1xp67 output buffer, 68 ps after a flop clock 2.5 ps before the reference's early arrival, against a zero minimum budget."
 next = "Nothing is needed. Clock to output alone clears a zero minimum budget."
 
 [cfg_inputs.setup]
-path = "cfg_rsp_ready -> u_config.cfg_rsp_data[4]$_DFFE_PP_"
-limit = "The 500 ps budget counts from the reference register's late arrival (357.5 ps), and the capture clock comes 62 ps before the reference, so with 27.5 ps of uncertainty and a 19 ps setup time 305 ps remain for the data. cfg_rsp_ready then runs through its BUFx2 input buffer, an AND2 and two HB1 hold cells (73 ps) to an INVx4 from repair that carries the response select to 23 loads (17.1 fF, 38 ps), and an OAI22, an AO32 and a third HB1 lead into cfg_rsp_data[4], 276 ps in all. The three hold cells take 106 ps of it at SS. This is the block's worst setup path and the sign-off record's +28.4 ps. response_last follows at +30.1 ps, and all 22 setup endpoints under 50 ps start at cfg_rsp_ready."
-next = "Nothing is needed at 28 ps. The hold cells are the price of the layout's 5 ps hold margin on these inputs, and the sum of setup and hold is at least 70.4 ps on every configuration input register (74.4 ps on this bit, with +46.0 ps of hold at FF), so a later layout can trade between the two. A register on cfg_rsp_ready is the larger step, because it moves the response handshake by a cycle."
+path = "cfg_rsp_ready -> u_config.cfg_rsp_data[27]$_DFFE_PP_"
+limit = "The 500 ps budget counts from the reference register's late arrival (353.1 ps), and the capture clock comes 58 ps before the reference, so with 27.5 ps of uncertainty and a 31 ps setup time 298 ps remain for the data. cfg_rsp_ready then runs through its BUFx3 input buffer, two hold cells (an HB1 and a BUFx6f), an AO21 and two INVx2 to a BUFx12f from repair that carries the response select to 38 loads (24.4 fF, 29 ps), and an OR2, an OA331, an INVx1 and a third hold cell (an HB1) lead into cfg_rsp_data[27], 279 ps in all. The three hold cells take 90 ps of it at SS. This is the block's worst setup path and the sign-off record's +19.0 ps. cfg_rsp_data[28] follows at +19.2 ps, and all 15 setup endpoints under 50 ps start at cfg_rsp_ready."
+next = "Nothing is needed at 19 ps. The hold cells are the price of the layout's 5 ps hold margin on these inputs, and this bit keeps +45.4 ps of hold at FF. Setup and hold add up to at least 62.3 ps on every configuration input register (cfg_rsp_data[28], +19.2 and +43.1 ps), so a later layout can trade between the two. A register on cfg_rsp_ready is the larger step, because it moves the response handshake by a cycle."
 
 [cfg_inputs.hold]
-path = "cfg_rsp_ready -> u_config.cfg_rsp_data[10]$_DFFE_PP_"
-limit = "At FF the reference register is instance 2's gearbox flop lower_word[28], behind the instance gate (early arrival 181.1 ps). cfg_rsp_ready reaches cfg_rsp_data[10] through its BUFx2 input buffer, an INVx1, an OA21, an INVx4, an OR2, an OA331, an INVx1 and an HB1 hold cell (12 ps), 73 ps after that arrival, while the register's clock comes 34 ps after the reference. The layout repaired these inputs against a minimum input delay of -5 ps, which sign-off keeps at 0, and the request word's worst hold is +29.8 ps (request_word[1])."
-next = "Nothing is needed at 25 ps, which is well above the flow's 10 ps target."
+path = "cfg_rsp_ready -> u_config.busy$_DFF_P_"
+limit = "At FF the reference register is a queue register of instance 1 behind clockgate$_289 (early arrival 182.8 ps). cfg_rsp_ready reaches busy through its BUFx3 input buffer, an AO32, an HB1 hold cell, a NOR2 and a second HB1 (34 ps for the two), 70 ps after that arrival, while the register's clock comes 32 ps after the reference. The layout repaired these inputs against a minimum input delay of -5 ps, which sign-off keeps at 0. request_taken from cfg_req_valid follows at +26.5 ps and the request word at +26.7 ps (request_word[8])."
+next = "Nothing is needed at 24 ps, which is well above the flow's 10 ps target."
 
 [cfg_outputs.setup]
-path = "u_config.cfg_rsp_valid$_DFF_P_ -> cfg_rsp_valid"
-limit = "Clock to output of cfg_rsp_valid (123 ps), an INVx1 with 10 loads (6.2 fF, 53 ps), an AND2 and a BUFx2 output buffer, 247 ps against the 500 ps budget from a flop clocked 7.6 ps before the reference. cfg_rsp_data[1] follows at +167.0 ps."
-next = "Nothing is needed at 148 ps. A separate inverter for the output, off the INVx1's 10 loads, would take part of its 53 ps."
+path = "u_config.cfg_req_ready$_DFF_P_ -> cfg_req_ready"
+limit = "Clock to output of cfg_req_ready (an SDFHx2, 128 ps into 6.1 fF), an INVx8 with 3 loads (17.9 fF, 30 ps) and the AND2x4 that masks the output with the core reset, which drives 15.0 fF with 68 ps of slew (74 ps), and then a BUFx6f output buffer (45 ps). That is 278 ps against the 500 ps budget from a flop clocked 3.7 ps before the reference. cfg_rsp_valid follows at +126.9 ps from the core reset synchronizer, and cfg_rsp_data[15] at +137.7 ps."
+next = "Nothing is needed at 112 ps. Placing the AND2x4 next to the output buffer would take most of its 15 fF of route."
 
 [cfg_outputs.hold]
-path = "u_config.cfg_rsp_data[11]$_DFFE_PP_ -> cfg_rsp_data[11]"
-limit = "Clock to output of cfg_rsp_data[11], an INVx1 and an HB1xp67 output buffer, 63.5 ps after a flop clock 3.8 ps after the reference's early arrival, against a zero minimum budget."
+path = "u_config.cfg_rsp_data[22]$_DFFE_PP_ -> cfg_rsp_data[22]"
+limit = "Clock to output of cfg_rsp_data[22], an INVx1 and an HB1xp67 output buffer, 70 ps after a flop clock 0.3 ps after the reference's early arrival, against a zero minimum budget."
 next = "Nothing is needed. Clock to output alone clears a zero minimum budget."
 
 [shift.setup]
-path = "lane2_data[100] -> u_receiver2.in_data[100]$_DFF_P_"
-limit = "The lane 2 input of the functional group again, timed on shift_lane2 with the 3000 ps shift budget and 300 ps of uncertainty, through the same port buffer, input buffer and six hold cells. scan_clk reaches lane 2's clock mux through its HB1xp67 input buffer and three buffers from repair, 364 ps at SS."
+path = "lane2_data[101] -> u_receiver2.in_data[101]$_DFF_P_"
+limit = "A lane 2 input (+313.8 ps in the functional group), timed on shift_lane2 with the 3000 ps shift budget and 300 ps of uncertainty, through its port buffer, an HB1 input buffer and six hold cells (three HB3 and three HB1, 350 ps at SS). scan_clk reaches lane 2's clock mux through its HB1xp67 input buffer and three BUFx3 from repair, 339 ps at SS."
 next = "Nothing is needed at a 10 ns shift period."
 
 [shift.hold]
-path = "u_interleaver.g_instance[1].u_gearbox.window[1][198]$_DFFE_PP_ -> u_interleaver.g_instance[1].u_gearbox.upper_word[208]$_DFF_P_"
-limit = "The same scan hop as the core_clk hold path, clocked by scan_clk through its HB1xp67 input buffer and the core clock mux."
-next = "As for core_clk in functional mode."
+path = "u_receiver2.aligned_data[9]$_DFF_P_ -> u_lane_buffer2.u_regfile_low"
+limit = "The rxclk2 hold path into lane buffer 2's low register file again, timed on shift_lane2. scan_clk passes its HB1xp67 input buffer, the three BUFx3 and lane 2's clock mux, so the macro's write clock comes 25.3 ps after the launch clock at FF, 2.3 ps once the shared part of the tree is credited, and with the macro's 50 ps hold time 12.0 ps remain (e)."
+next = "As for rxclk2's hold path in functional mode."
