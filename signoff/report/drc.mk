@@ -7,7 +7,7 @@ DRC_COVERAGE_RST = runs/drc-coverage.rst
 DRC_WINDOW_LAYERS = 21/0 25/0 35/0 45/0
 
 # Draws of each build's final layout, as SEED=FOLDER. Seed 1 of each build is
-# its whole sign-off run (release 2.1: runs 35 and 36). New draws go to
+# its whole sign-off run (release 2.2: runs 37 and 38). New draws go to
 # build/drc/BUILD-seedSEED, and their seeds are listed here once they have
 # finished:
 #   signoff run signoff/BUILD.toml --only drc --seed SEED -j 3 --out build/drc/BUILD-seedSEED
