@@ -17,11 +17,13 @@ pin order and the pin places are those of releases 1.1 and 1.2 (Pins), and the c
 release 1.1 stays (Clock gates).
 
 Release 2.1 mends five defects at the lane and encoder ports and lays both builds out again,
-the default build as run 35 and the four-instance build as run 36, which are signed off at the
-same three levels in the release run of 2.1 (``make signoff SIGNOFF_FLAGS=--release`` in a
-clean clone at commit 4318896), all three with SIGNOFF PASS. The tables of this document that
-name runs 35 and 36 come from that run. Those that name runs
-30 and 31 are figures of the 2.0 layouts, which were not measured again.
+the default build as run 35 and the four-instance build as run 36. Release 2.2 changes the
+deskew and the slot walker once more and lays both builds out as run 37 (default) and run 38
+(four instances), with the ports, pins, outlines and constraints of 2.1. Both are signed off at
+the same three levels in the release run of 2.2 (``make signoff SIGNOFF_FLAGS=--release`` in a
+clean clone at commit 8260576), all three with SIGNOFF PASS. The tables of this document that
+name runs 37 and 38 come from that run. Those that name runs 30 and 31 are figures of the 2.0
+layouts, which were not measured again.
 
 The 2.0 layouts, run 30 of the default build and run 31 of the four-instance build, were signed
 off at three levels: ``fuling_frm``, ``fuling_frm_400g`` at 914 ps and ``fuling_frm_400g_fast``
@@ -43,10 +45,10 @@ core_clk                    914 ps                           914 ps, or 800 ps i
                                                              1.25 GHz grade
 scan chains                 16 (4 lane, 12 core)             18 (4 lane, 14 core)
 die (um)                    260.28 x 130.14                  286.74 x 143.37
-cells after synthesis       53,088                           63,630
+cells after synthesis       53,208                           64,350
 inferred clock gates, 2.0   466, on 9,877 flops              611, on 13,004 flops
 spare clusters              42, all unused                   46, all unused
-layout                      run 35                           run 36
+layout                      run 37                           run 38
 ==========================  ===============================  ===============================
 
 Runs 14 to 22 are recorded in "Clock gating", runs 23 to 29 in "Spare cells and the metal
@@ -69,15 +71,15 @@ the four-instance build share it. Sign-off measures it on its own extracted para
 ===================================  ==================  ===================
 core_clk at the port registers (ps)  ``fuling_frm``      ``fuling_frm_400g``
 ===================================  ==================  ===================
-mean arrival, SS                     331.7               325.1
-mean arrival, TT                     249.2               244.2
-mean arrival, FF                     201.9               198.1
-largest offset from the mean         12.8 (SS)           9.2 (SS)
+mean arrival, SS                     325.6               329.2
+mean arrival, TT                     244.0               247.4
+mean arrival, FF                     197.9               201.1
+largest offset from the mean         11.5 (FF)           18.5 (FF)
 ===================================  ==================  ===================
 
-The arrivals come from the release run of 2.1 on runs 35 and 36 (``clocks`` check, ``port_skew``
-items of mode ``func``), over 577 port registers in the default build and 581 in the 400G
-build. Sign-off allows an offset of at most 45.7 ps at 914 ps.
+The arrivals come from the release run of 2.2 on runs 37 and 38 (``clocks`` check, ``port_skew``
+items of mode ``func``), over 575 port registers in the default build and 581 in the 400G
+build. Sign-off allows an offset of at most 45.7 ps at 914 ps and 40 ps at 800 ps.
 
 The tree as a whole must lie inside the window of 300 to 350 ps at SS with at most 80 ps of
 skew, each clock pin taken at its nominal arrival (midway between the early and late
@@ -85,12 +87,12 @@ analyses). The clock pins are those of every flop, behind a clock gate or not, a
 SRAM macros. The gates' own clock pins are not counted. The nominal arrivals at SS are these:
 
 ==========================  ===============================  ===============================
-core_clk tree, nominal, SS  ``fuling_frm`` (run 35)          ``fuling_frm_400g`` (run 36)
+core_clk tree, nominal, SS  ``fuling_frm`` (run 37)          ``fuling_frm_400g`` (run 38)
 ==========================  ===============================  ===============================
-on sign-off's parasitics    319.6 to 345.0 ps, mean 331.7,   313.7 to 348.4 ps, mean 325.1,
-                            skew 25.5 ps                     skew 34.7 ps
-on the flow's parasitics    313.7 to 339.4 ps, skew 25.7 ps  308.5 to 338.5 ps, skew 30.0 ps
-clock pins                  16,250                           20,457
+on sign-off's parasitics    314.4 to 338.2 ps, mean 325.6,   317.4 to 345.4 ps, mean 329.2,
+                            skew 23.9 ps                     skew 28.1 ps
+on the flow's parasitics    310.9 to 335.1 ps, skew 24.2 ps  314.3 to 340.6 ps, skew 26.3 ps
+clock pins                  16,264                           20,471
 ==========================  ===============================  ===============================
 
 The figures on the flow's parasitics are the tree check of each layout (``make check-trees``).
@@ -515,7 +517,7 @@ would bring its own chain listing, if it put a spare flop on a chain.
 Power and IR drop
 =================
 
-Functional power comes from the record sign-off run of each level, on the testbench's
+Functional power comes from the release run of 2.2 of each level, on the testbench's
 workload run (every slot of the largest modulation, requests at the ceiling), at TT. The
 activity comes from a simulation without cell delays, so glitch power is left out. The static
 drop is sign-off's, with ideal supplies at the M7 straps and 3% (21 mV at 0.7 V) allowed per
@@ -525,11 +527,11 @@ rail.
 figure                           ``fuling_frm``       ``fuling_frm_400g``  at 800 ps
 ===============================  ===================  ===================  ===================
 workload                         300G                 400G                 400G
-power, func, TT (e)              108.26 mW            121.05 mW            130.59 mW
-of which the SRAM macros (e)     72.96 mW             79.01 mW             84.06 mW
-static drop, VDD (e)             1.94% (13.6 mV)      2.34% (16.3 mV)      2.75% (19.3 mV)
-static drop, VSS (e)             2.24% (15.7 mV)      2.12% (14.9 mV)      2.51% (17.5 mV)
-power, shift, TT (e)             14.55 mW             16.60 mW             as at 914 ps
+power, func, TT (e)              108.66 mW            121.11 mW            130.66 mW
+of which the SRAM macros (e)     72.96 mW             79.06 mW             84.11 mW
+static drop, VDD (e)             2.00% (14.0 mV)      2.33% (16.3 mV)      2.73% (19.1 mV)
+static drop, VSS (e)             2.13% (14.9 mV)      2.11% (14.8 mV)      2.47% (17.3 mV)
+power, shift, TT (e)             14.60 mW             16.63 mW             as at 914 ps
 of which the SRAM macros (e)     6.53 mW              6.93 mW              as at 914 ps
 ===============================  ===================  ===================  ===================
 
@@ -545,8 +547,8 @@ clocked every register in every cycle, drew 122.6 mW and 140.0 mW on the same ru
 The shift figures come from the scan shift simulation of each build's final netlist with
 ``scan_clk`` at 10 ns. Once every chain held random data, the testbench dumped the switching of
 the last 256 shifts, and a power session at TT read that dump with the flow's parasitics and
-the shift constraints (Shift-mode power at TT of the 2.0 layouts). Outside the macros the
-default build draws 8.02 mW in shift, and the 400G build 9.67 mW. In shift every clock gate is
+the shift constraints (Shift-mode power at TT of the 2.2 layouts). Outside the macros the
+default build draws 8.07 mW in shift, and the 400G build 9.70 mW. In shift every clock gate is
 open through its test enable, so the gated banks are clocked in every shift cycle. The shift
 drop was not analysed. Release 1.1's hand estimate had been 15.4 mW and 17.7 mW.
 
