@@ -40,13 +40,12 @@ every hold cell, where it kept 0 ps. The first four-instance layout of 2.2 (run 
 hold cells on the configuration response bits, and sign-off read four of them 1.1 to 4.7 ps
 short of setup at 800 ps (run records, "Run 17: the 2.2 layouts").
 
-The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone at commit 2482e2e,
-built both layouts and their hand-off views there. ``fuling_frm`` ended in SIGNOFF PASS with
-the release bars (30 checks) and its own checks passed. ``fuling_frm_400g`` and
-``fuling_frm_400g_fast`` passed 29 of 30 checks and failed the record check on the wire
-length alone, 2.1% over the figure of run 35 in the sign-off record, so they are not signed
-off in 2.2. The record's wire length has since been written again for both levels, and their
-release run is still to be repeated. The own checks of run 38 passed.
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone at commit 8260576,
+built both layouts and their hand-off views there. All three levels ended in SIGNOFF PASS with
+the release bars (30 checks each), and the own checks of both builds passed. A first release
+run at commit 2482e2e had failed the record check of the four-instance levels alone, because
+the record still held run 35's wire length, which run 38's exceeds by 2.1%. Commit 8260576
+records run 38's wire length for both levels.
 
 ==============================  ==================  ===================  ========================
 figure (2.1 / 2.2)              ``fuling_frm``      ``fuling_frm_400g``  ``fuling_frm_400g_fast``

@@ -86,6 +86,17 @@ check-slvt check-util check-floorplan check-scan-sim check-reset-x BUILD=fuling_
 all passing: 18 chains shift correctly and no control output is unknown after reset. The
 default level's own checks passed in the release run.
 
+The release run was then repeated from a clean clone at commit 8260576, which holds the new
+record, with an empty build folder. It took 2 hours 31 minutes and built the same final DEF,
+netlist and SPEF of both builds (SHA-256 compared with the run at 2482e2e)::
+
+   SIGNOFF PASS fuling_frm: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS fuling_frm_400g: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS fuling_frm_400g_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every figure below came out the same as in the run at 2482e2e, and the own checks of both
+builds passed in the same make, with 16 and 18 chains shifting correctly.
+
 ========================  ==============  ==============  ===============  ==============
 level                     setup, SS       hold, FF        workload power   cell area
                                                           at TT (e)
@@ -99,6 +110,11 @@ The four-instance hold fell from +12.7 to +7.7 ps because two response bits have
 now. ``make clock-table`` on the release run's SS parasitics gave 314.4 to 338.2 ps for the
 default tree and 317.4 to 345.4 ps for the four-instance one, and ``make equiv-final`` proved
 both final netlists equal to the 2.2 RTL. Sign-off's DRC ran on 76 of the 378 windows of the
-default die and 87 of the 435 of the four-instance die, with no judged marker. No further
-seed was drawn for 2.2, so ``runs/drc-coverage.rst`` still gives the windows of the 2.1
+default die and 87 of the 435 of the four-instance die, with no judged marker. Seeds 2 and 3,
+drawn on the same layouts, bring the coverage to 170 and 204 windows, again with no judged
+marker (``runs/drc-coverage.rst``).
+
+After the release run, the worst-path excerpts (``runs/paths-LEVEL.rst``) were made again from
+its reports with new commentary, and the shift-mode power of both layouts was measured
+(``runs/power-shift-2.2.rst``): 14.60 and 16.63 mW (e), against 14.55 and 16.60 mW on the 2.0
 layouts.

@@ -113,4 +113,6 @@ four-instance layout failed sign-off's slack check at 800 ps on four configurati
 bits behind hold cells, in a release run that was stopped there; its figures are those of
 that run's timing reports. Run 38 is the four-instance layout with the closure step's setup
 floor at 12 ps. The figures of run 37's default layout and of run 38 are those of the
-release run of 2.2 at commit 2482e2e, where the four-instance levels failed the record check alone.
+release run of 2.2 at commit 8260576, where all three levels ended in SIGNOFF PASS. The run
+at 2482e2e before it gave the same figures and failed the record check of the four-instance
+levels alone.
